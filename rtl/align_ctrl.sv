@@ -105,8 +105,10 @@ module align_ctrl
 
   // alignment count and release setting sources
   logic count_clear;
+  logic arm_accept;
 
   assign count_clear = (state == A_ARMED) && strobe_q;
+  assign arm_accept = arm && (state != A_REQ) && (state != A_DROP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,8 +116,12 @@ module align_ctrl
       release_src <= ALIGN_RELEASE_RESET;
     end else begin
       release_src <= release_setting;
+      // An arm parks the count, so that no partition can release on a count from before
+      // the next strobe.
       if (count_clear) begin
         count_src <= '0;
+      end else if (arm_accept) begin
+        count_src <= COUNT_MAX;
       end else if (count_src != COUNT_MAX) begin
         count_src <= count_src + 1'b1;
       end
@@ -140,7 +146,7 @@ module align_ctrl
       state <= A_IDLE;
       align_late <= 4'd0;
       lane_fault <= 4'd0;
-    end else if (arm && (state != A_REQ) && (state != A_DROP)) begin
+    end else if (arm_accept) begin
       state <= A_REQ;
       align_late <= 4'd0;
       lane_fault <= 4'd0;
