@@ -1,0 +1,76 @@
+# Degu-CHN build, tests and flow
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+THREADS ?= 4
+BUILD := build
+export PYTHONDONTWRITEBYTECODE := 1
+
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+MODELS := $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
+BENCH_FILES := tb/degu_chn_tb.sv $(filter-out tb/degu_chn_tb.sv,$(wildcard tb/tb_*.sv))
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl
+
+.PHONY: all test ci model-test vectors unit sim signoff-bench early clean
+
+all: sim
+
+# reference model and vectors
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# top-level bench on the RTL, every run of design.json
+$(BUILD)/sim/Vdegu_chn_tb: $(DESIGN_FILES) $(BENCH_FILES) $(MODELS) design.json
+	mkdir -p $(BUILD)/sim
+	verilator $(VERILATOR_FLAGS) --top-module degu_chn_tb --Mdir $(BUILD)/sim -o Vdegu_chn_tb $(DESIGN_FILES) $(MODELS) $(BENCH_FILES)
+
+sim: $(BUILD)/sim/Vdegu_chn_tb
+	@fails=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  if $(BUILD)/sim/Vdegu_chn_tb $$args +period_ns=0.88889 > $(BUILD)/sim/$$run.log 2>&1 && grep -qx "BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \
+	    echo "bench $$run: pass"; else echo "bench $$run: FAIL (see $(BUILD)/sim/$$run.log)"; fails=$$((fails+1)); fi; \
+	done; [ $$fails -eq 0 ]
+
+# unit benches: NAME:TOP:DEFINES:FILES, then the cases each runs
+UNIT_COMMON := rtl/degu_pkg.sv rtl/clock_gate.sv $(MODELS)
+UNIT_fft64 := rtl/fft64.sv $(wildcard rtl/fft_*.sv) rtl/sram_2p_32x46.sv tb/unit/fft64_tb.sv
+UNIT_fir4 := rtl/pfb_fir.sv rtl/pfb_tap_mult.sv rtl/sram_2p_64x64.sv tb/unit/pfb_fir_tb.sv
+UNIT_fir3 := $(UNIT_fir4)
+UNIT_reorder_eq := rtl/frame_reorder.sv rtl/leak_eq.sv rtl/eq_mult.sv rtl/eq_coef_port.sv rtl/sram_2p_128x64.sv rtl/sram_1p_128x64.sv tb/unit/reorder_eq_tb.sv
+TOP_fft64 := fft64_tb
+TOP_fir4 := pfb_fir_tb
+TOP_fir3 := pfb_fir_tb
+TOP_reorder_eq := reorder_eq_tb
+PARAM_fir4 := -GTAPS=4
+PARAM_fir3 := -GTAPS=3
+CASES_fft64 := fft64
+CASES_fir4 := fir_t4_random fir_t4_extreme
+CASES_fir3 := fir_t3_random fir_t3_extreme
+CASES_reorder_eq := eq_main eq_extreme
+UNITS := fft64 fir4 fir3 reorder_eq
+
+$(BUILD)/unit/%/Vunit: $(UNIT_COMMON) $(wildcard rtl/*.sv tb/unit/*.sv)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) $(PARAM_$*) --top-module $(TOP_$*) --Mdir $(@D) -o Vunit $(UNIT_COMMON) $(UNIT_$*)
+
+unit: $(foreach u,$(UNITS),$(BUILD)/unit/$(u)/Vunit)
+	@pass=0; fail=0; for u in $(UNITS); do \
+	  cases=""; case $$u in fft64) cases="$(CASES_fft64)";; fir4) cases="$(CASES_fir4)";; fir3) cases="$(CASES_fir3)";; reorder_eq) cases="$(CASES_reorder_eq)";; esac; \
+	  for c in $$cases; do for stall in "" "+stall"; do \
+	    log=$(BUILD)/unit/$$u/$$c$$stall.log; \
+	    if $(BUILD)/unit/$$u/Vunit +case=tests/cases/unit/$$c $$stall > $$log 2>&1 && grep -qx PASS $$log && ! grep -q "^ERROR" $$log; then \
+	      pass=$$((pass+1)); else echo "unit $$u $$c $$stall: FAIL (see $$log)"; fail=$$((fail+1)); fi; \
+	  done; done; \
+	done; echo "unit: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# sign-off groups that need only the sources
+signoff-bench:
+	signoff run signoff/degu_chn.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/unit
+
+-include flow/flow.mk
