@@ -78,11 +78,20 @@ module out_merge (
   always_ff @(posedge merge_clk) begin
     if (even_beat) begin
       m_axis_tdata <= {out_data[1], out_data[0]};
-      m_axis_tuser <= {2'b00, out_channel[0]};
       odd_data <= {out_data[3], out_data[2]};
       odd_channel <= out_channel[0];
     end else if (odd_pending) begin
       m_axis_tdata <= odd_data;
+    end
+  end
+
+  // TUSER is reset, so that no control output is unknown before the first beat.
+  always_ff @(posedge merge_clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 8'd0;
+    end else if (even_beat) begin
+      m_axis_tuser <= {2'b00, out_channel[0]};
+    end else if (odd_pending) begin
       m_axis_tuser <= {2'b10, odd_channel};
     end
   end
