@@ -74,3 +74,4 @@ clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
 
 -include flow/flow.mk
+-include checks/checks.mk
