@@ -10,6 +10,7 @@ from pathlib import Path
 import numpy as np
 
 import degu_model as model
+from channelizer import FIR_SHIFT
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -27,6 +28,10 @@ SQUARE_HIGH = 2047
 SQUARE_LOW = -2048
 MOST_NEGATIVE = -2048
 
+# frames with a rounding edge on channel 0, and its component (0 = I, 1 = Q)
+ROUNDING_EDGES = ((9, 0), (21, 1))
+EDGE_BIT = 4
+
 EDGE_PAIRS_FIRST = ((0, 1), (62, 63), (63, 0), (1, 62))
 EDGE_PAIRS_SECOND = ((62, 63), (0, 1), (1, 62), (63, 0))
 
@@ -34,13 +39,13 @@ SCHEDULE = (
     (0, 3, "tones at edge channels (first pair), amplitudes 1400 and 500, noise sigma 12"),
     (4, 7, "full-scale square wave of period 64 on I and Q, +2047 then -2048"),
     (8, 8, "every sample (-2048, -2048)"),
-    (9, 9, "uniform noise over the full 12-bit range"),
+    (9, 9, "uniform noise over the full 12-bit range, rounding edge in I"),
     (10, 10, "single impulse (2047, -2048), the rest zero"),
     (11, 13, "zeros"),
     (14, 17, "tones at edge channels (second pair), amplitudes 900 and 1100, noise sigma 12"),
     (18, 19, "four tones of amplitude 450, noise sigma 8"),
     (20, 20, "uniform full-range noise, every eighth sample (-2048, -2048)"),
-    (21, 21, "Gaussian noise, sigma 300"),
+    (21, 21, "Gaussian noise, sigma 300, rounding edge in Q"),
     (22, 23, "tones at channels 31 and 32, amplitude 1000 each, noise sigma 12"),
 )
 
@@ -184,6 +189,61 @@ def stream(partition):
     return np.array(samples, dtype=np.int64)
 
 
+# rounding edges
+
+def edge_offset(samples, frame, component, fir_words, eq_words, taps):
+    """Branch and offset of one input sample of `frame` that puts channel 0 on a rounding edge.
+
+    Bits of x[0] below the output LSB reach y[0] only through its rounding. We look for an
+    offset after which y[0] changes when bit EDGE_BIT of x[0] is cleared, which needs that bit
+    set and the full sum less than 2^(EDGE_BIT + 15) above a rounding step. All offsets of one
+    branch go through the FFT and the equalizer together.
+    """
+    start = 64 * frame
+    history = samples[start - 64 * (taps - 1):start]
+    fir_out = model.pfb_fir(samples[start:start + 64], fir_words, taps, history)
+    tap_matrix = model.fir_tap_matrix(fir_words, taps)
+    for branch in range(64):
+        n = start + branch
+        acc = sum(int(tap_matrix[branch][t]) * int(samples[n - 64 * t][component]) for t in range(taps))
+        value = int(samples[n][component])
+        offsets = np.array([d for d in range(-2048 - value, 2048 - value) if d], dtype=np.int64)
+        parts = [np.repeat(fir_out[None, :, c], len(offsets), axis=0) for c in range(2)]
+        parts[component][:, branch] = model.sat(model.rnd(acc + int(tap_matrix[branch][0]) * offsets, FIR_SHIFT),
+                                                model.FIR_OUT_BITS)
+        fft_re, fft_im = model.fft64(*parts)
+        bins = [model.to_bin_order(fft_re), model.to_bin_order(fft_im)]
+        output = model.leak_eq(*bins, eq_words)[component][:, 0]
+        bins[component] = bins[component].copy()
+        bins[component][:, 0] &= ~(1 << EDGE_BIT)
+        changed = np.flatnonzero(model.leak_eq(*bins, eq_words)[component][:, 0] != output)
+        if len(changed):
+            return branch, int(offsets[changed[np.argmin(np.abs(offsets[changed]))]])
+    raise SystemExit(f"no rounding edge found in frame {frame}")
+
+
+def place_rounding_edges(samples, fir_words, eq_words, taps):
+    """Moves one sample in each edge frame; returns the (branch, offset) pairs."""
+    moves = []
+    for frame, component in ROUNDING_EDGES:
+        branch, offset = edge_offset(samples, frame, component, fir_words, eq_words, taps)
+        samples[64 * frame + branch, component] += offset
+        moves.append((branch, offset))
+    return moves
+
+
+def edge_shown(samples, fir_words, eq_words, taps):
+    """True if every edge frame's y[0] depends on bit EDGE_BIT of x[0] in the periodic stream."""
+    result = model.channelize_periodic(samples, fir_words, eq_words, taps)
+    for frame, component in ROUNDING_EDGES:
+        bins = [np.array(part[frame:frame + 1]) for part in result["bins"]]
+        output = model.leak_eq(*bins, eq_words)[component][0, 0]
+        bins[component][0, 0] &= ~(1 << EDGE_BIT)
+        if model.leak_eq(*bins, eq_words)[component][0, 0] == output:
+            return False
+    return True
+
+
 # file text
 
 def hex_text(words, digits):
@@ -216,7 +276,13 @@ def generate():
             eq[name, partition] = eq_set(bank, partition)
             files[f"eq_coef_{name}_p{partition}.hex"] = hex_text(eq[name, partition], 16)
 
+    # rounding edges for FIR set a with equalizer set a, the pair of the workload run
     streams = [stream(p) for p in range(PARTITIONS)]
+    edges = []
+    for partition, samples in enumerate(streams):
+        edges.append(place_rounding_edges(samples, fir["a"], eq["a", partition], taps))
+        if not edge_shown(samples, fir["a"], eq["a", partition], taps):
+            raise SystemExit(f"partition {partition}: rounding edge lost in the periodic stream")
     for partition, samples in enumerate(streams):
         words = model.pack_samples([tuple(s) for s in samples.tolist()])
         if model.unpack_words(words) != [tuple(s) for s in samples.tolist()]:
@@ -241,11 +307,11 @@ def generate():
             check_distinct(outputs, f"FIR {fir_name}, equalizer {eq_name}")
             summary[fir_name, eq_name] = (peaks, stats)
 
-    files["vectors.txt"] = summary_text(taps, summary)
+    files["vectors.txt"] = summary_text(taps, summary, edges)
     return files
 
 
-def summary_text(taps, summary):
+def summary_text(taps, summary, edges):
     lines = [
         HEADER,
         "",
@@ -268,6 +334,12 @@ def summary_text(taps, summary):
         + ", ".join(f"p{p} {EDGE_PAIRS_FIRST[p]} {EDGE_PAIRS_SECOND[p]}" for p in range(PARTITIONS)),
         "Four-tone channels: 5 + p, 17 + 2p, 32, 45 - p. Impulse position: 37 + 7p.",
         "Square wave: I = sq(n + 16p), Q = sq(n + 16p + 16), sq(n) = +2047 for n mod 64 < 32, else -2048.",
+        "",
+        "Rounding edges: in frames "
+        + " and ".join(f"{frame} ({'IQ'[component]})" for frame, component in ROUNDING_EDGES)
+        + " one sample is moved so that, with FIR set a and equalizer set a,",
+        f"channel 0's output changes when bit {EDGE_BIT} of x[0] is cleared. Sample (branch, offset) per partition:",
+        "  " + ", ".join(f"p{p} " + " ".join(f"({b}, {o:+d})" for b, o in edges[p]) for p in range(PARTITIONS)),
         "",
         "FIR set a: Hamming-windowed sinc, set b: Blackman-windowed sinc, both with",
         f"{64 * taps} taps and the cutoff at half the channel spacing, largest tap "

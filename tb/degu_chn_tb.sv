@@ -406,6 +406,70 @@ module degu_chn_tb;
     endcase
   endtask
 
+  task automatic lane_header_run(input int p, input int valid_blocks, input int invalid_blocks);
+    case (p)
+      0: u_lane0.queue_header_run(valid_blocks, invalid_blocks);
+      1: u_lane1.queue_header_run(valid_blocks, invalid_blocks);
+      2: u_lane2.queue_header_run(valid_blocks, invalid_blocks);
+      default: u_lane3.queue_header_run(valid_blocks, invalid_blocks);
+    endcase
+  endtask
+
+  task automatic lane_start_runs(input int p);
+    case (p)
+      0: u_lane0.start_header_runs();
+      1: u_lane1.start_header_runs();
+      2: u_lane2.start_header_runs();
+      default: u_lane3.start_header_runs();
+    endcase
+  endtask
+
+  function automatic longint lane_run_blocks(input int p);
+    case (p)
+      0: return u_lane0.run_blocks;
+      1: return u_lane1.run_blocks;
+      2: return u_lane2.run_blocks;
+      default: return u_lane3.run_blocks;
+    endcase
+  endfunction
+
+  // headers sent since the runs started, least and most over the lanes
+  function automatic longint runs_least();
+    longint least;
+    least = lane_run_blocks(0);
+    for (int p = 1; p < 4; p++) begin
+      least = (lane_run_blocks(p) < least) ? lane_run_blocks(p) : least;
+    end
+    return least;
+  endfunction
+
+  function automatic longint runs_most();
+    longint most;
+    most = lane_run_blocks(0);
+    for (int p = 1; p < 4; p++) begin
+      most = (lane_run_blocks(p) > most) ? lane_run_blocks(p) : most;
+    end
+    return most;
+  endfunction
+
+  // LINK_UP must read 0 while every lane is between two header counts of its runs
+  task automatic expect_unlocked(input longint from_block, input longint to_block, input string what,
+                                 output int polls);
+    logic [31:0] status;
+    polls = 0;
+    while (runs_least() < from_block) begin
+      @(posedge core_clk);
+    end
+    while (runs_most() < to_block) begin
+      read_status(status);
+      polls = polls + 1;
+      if (status[11:8] != 4'h0) begin
+        fail($sformatf("LINK_UP %04b %s", status[11:8], what));
+        return;
+      end
+    end
+  endtask
+
   task automatic lane_shift(input int p, input real delta_ns);
     case (p)
       0: u_lane0.shift_phase(delta_ns);
@@ -1354,6 +1418,9 @@ module degu_chn_tb;
   logic [31:0] last_arrival [4];
   bit     double_arm;
   int     strobe_cycles;
+  int     strobe_delay;
+  bit     watch_release;
+  int     watch_lead;
   int     armed_lane_reset;
 
   task automatic arm();
@@ -1380,6 +1447,36 @@ module degu_chn_tb;
         fail($sformatf("ALIGN_ARRIVAL%0d 0x%08h still valid after an arm", p, arrival));
       end
     end
+  endtask
+
+  // STATUS back to back across the release check with the window closed: DP_RUN stays 0 while
+  // ALIGNED rises
+  task automatic watch_dp_run(input longint release_cycle, input int lead);
+    int ahead;
+    int behind;
+    wait_until_cycle(release_cycle - lead);
+    u_ahb.clear();
+    for (int i = 0; i < 5; i++) begin
+      u_ahb.push_read(ADDR_STATUS);
+    end
+    bus_run(1'b0);
+    ahead = 0;
+    behind = 0;
+    for (int i = 0; i < 5; i++) begin
+      if (u_ahb.q_resp[i] != RESP_OKAY) begin
+        fail($sformatf("STATUS read %0d across the release check: %s", i, resp_name(u_ahb.q_resp[i])));
+      end else if (u_ahb.q_rdata[i][ST_DP_RUN] || u_ahb.q_rdata[i][ST_WINDOW]) begin
+        fail($sformatf("STATUS 0x%08h across the release check with no window requested", u_ahb.q_rdata[i]));
+      end else if (u_ahb.q_rdata[i][ST_ALIGNED]) begin
+        behind = behind + 1;
+      end else begin
+        ahead = ahead + 1;
+      end
+    end
+    if (ahead == 0 || behind == 0) begin
+      fail($sformatf("bench timing: %0d STATUS reads before ALIGNED rose and %0d after", ahead, behind));
+    end
+    u_ahb.clear();
   endtask
 
   // ARM, strobe, one marker per lane; the latest lane (offset 0) lands margin cycles before the release
@@ -1416,7 +1513,8 @@ module degu_chn_tb;
       note("markers would go out ahead of the strobe; sent right after it instead");
       lead_ns = CORE_NS;
     end
-    @(posedge core_clk);
+    wait_cycles(strobe_delay + 1);
+    strobe_delay = 0;
     t_s = $realtime + CORE_NS;
     for (int p = 0; p < 4; p++) begin
       marker_due_ns[p] = t_s + lead_ns + lane_offset_ns[p];
@@ -1431,6 +1529,10 @@ module degu_chn_tb;
     strobe_cycles = 1;
     #(CORE_DRIVE_NS);
     align_strobe = 1'b0;
+    if (watch_release) begin
+      watch_dp_run(s_cycle + release_count + 3, watch_lead);
+      watch_release = 1'b0;
+    end
 
     // after the release check, and after every marker has gone out
     for (int p = 0; p < 4; p++) begin
@@ -2069,6 +2171,42 @@ module degu_chn_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'hFFFF_F0FF, "STATUS after strobes in IDLE");
   endtask
 
+  // The shortest core reset, between two core edges, while a FIR swap waits for its frame
+  // boundary: the swap ends in ERROR and is never carried out after the reset.
+  task automatic reset_core_short(input real after_core_edge_ns);
+    longint rel;
+    rel = now_cycle() - input_boundary(0);
+    wait_cycles(int'((FRAME_CYCLES + 8 - rel % FRAME_CYCLES) % FRAME_CYCLES));
+    u_ahb.clear();
+    u_ahb.push_write(ADDR_CMD, CMD_FIR_SWAP);
+    fork
+      bus_run(1'b0);
+    join_none
+    repeat (10) @(posedge hclk);
+    @(posedge core_clk);
+    #(after_core_edge_ns);
+    alignment_lost(8);
+    window_event(now_cycle(), now_cycle(), 1'b0);
+    core_rst_n = 1'b0;
+    bank_epoch = now_cycle();
+    fir_active = 0;
+    eq_active = 0;
+    release_now = RELEASE_RESET;
+    cap_cfg_now = 32'h0;
+    #(0.3);
+    core_rst_n = 1'b1;
+    while (u_ahb.busy) begin
+      @(posedge hclk);
+    end
+    if (u_ahb.q_resp[0] != RESP_ERROR) begin
+      fail($sformatf("FIR swap waiting during a short core reset ended with %s, expected ERROR",
+                     resp_name(u_ahb.q_resp[0])));
+    end
+    wait_core_out_of_reset();
+    wait_cycles(2 * FRAME_CYCLES);
+    reg_check(ADDR_STATUS, 32'h0, 32'hFFFF_F0FF, "STATUS after a short core reset that met a waiting swap");
+  endtask
+
   // hresetn alone: the hclk side restarts, the core and its settings run on
   task automatic reset_host();
     logic [31:0] ctrl;
@@ -2224,6 +2362,7 @@ module degu_chn_tb;
   task automatic test_idle();
     logic [31:0] status;
     longint from;
+    bit ok;
     startup(1'b1);
     wait_links();
     set_offsets(-3.6, 0.0, -9.1, -14.0);
@@ -2240,6 +2379,16 @@ module degu_chn_tb;
     read_status(status);
     if (!status[ST_ALIGNED] || status[15:12] != 4'h0 || status[ST_WINDOW]) begin
       fail($sformatf("STATUS 0x%08h at the end of the idle time", status));
+    end
+
+    // Realignments with the strobe one core cycle later each time and the reads across the
+    // release check where they were. The reads repeat every 18 core cycles (8 hclk cycles), so
+    // together they sample every cycle around ALIGNED rising.
+    for (int i = 0; i < 18; i++) begin
+      strobe_delay = i;
+      watch_lead = 24 + i;
+      watch_release = 1'b1;
+      align(RELEASE_RESET, 1'b1, 4'h0, 4.0, 1'b0, ok);
     end
     if (beat_total != 0) begin
       fail($sformatf("%0d valid beats in a run with no window", beat_total));
@@ -2412,6 +2561,16 @@ module degu_chn_tb;
     wait_first_beat(3000);
     wait_output_frame(first_beat_frame);
 
+    // the shortest core reset while a swap waits
+    reset_core_short(0.3);
+    wait_links();
+    cap_config(32'h0000_1002);
+    swap(1'b1, 200, s, a);
+    set_window(1'b1);
+    align(RELEASE_RESET, 1'b1, 4'h0, 4.0, 1'b0, ok);
+    wait_first_beat(3000);
+    wait_output_frame(first_beat_frame);
+
     // core reset; the coefficient memories keep their contents, bank 0 holds FIR set B
     reset_core(0.3, 1'b1);
     wait_links();
@@ -2494,6 +2653,8 @@ module degu_chn_tb;
     bit ok;
     logic [31:0] status;
     bit dropped;
+    int polls;
+    int polls_after_drop;
     real bad_end_ns;
     startup(1'b1);
     load_active_a();
@@ -2572,6 +2733,32 @@ module degu_chn_tb;
     if (status[10]) begin
       fail("lane 2 locked again before 64 valid headers in a row");
     end
+
+    // Lock takes exactly 64 valid headers in a row. Runs of 63 between invalid headers never
+    // lock. Sixteen invalid headers right after a lock drop it and restart the count from 0,
+    // and the 63 valid headers after them must not lock either.
+    for (int p = 0; p < 4; p++) begin
+      lane_header_run(p, 0, 40);
+      lane_header_run(p, 63, 1);
+      lane_header_run(p, 63, 1);
+      lane_header_run(p, 63, 1);
+      lane_header_run(p, 64, 16);
+      lane_header_run(p, 63, 1);
+      lane_header_run(p, 64, 1);
+      lane_start_runs(p);
+    end
+    expect_unlocked(50, 40 + 3 * 64 + 32, "during runs of 63 valid headers", polls);
+    expect_unlocked(40 + 4 * 64 + 16 + 8, 40 + 4 * 64 + 16 + 64 + 32, "during 63 valid headers after a lock loss",
+                    polls_after_drop);
+    for (int p = 0; p < 4; p++) begin
+      wait_lane_idle(p);
+    end
+    #(8.0 * LANE_NS);
+    read_status(status);
+    if (status[11:8] != 4'hF) begin
+      fail($sformatf("LINK_UP %04b after a run of 64 valid headers", status[11:8]));
+    end
+    $display("block lock: %0d and %0d polls during the runs of 63 valid headers", polls, polls_after_drop);
     wait_links();
 
     // another control block
@@ -2816,6 +3003,27 @@ module degu_chn_tb;
     eq_swap_ack[eq_swaps - 1] = cycle_at(u_ahb.q_done_ns[0]);
     eq_active = 1 - eq_active;
     $display("EQ swap completed %0d cycles after its request", eq_swap_ack[eq_swaps - 1] - eq_swap_start[eq_swaps - 1]);
+
+    // The same words again while the equalizers read, channels downwards. Back-to-back writes
+    // keep one phase to the sample slot, so the high halves wait 8 to 11 idle cycles and meet
+    // both cycles of the slot. A held write that lands on another channel overwrites one
+    // written just before.
+    u_ahb.clear();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 7; k >= 0; k--) begin
+        u_ahb.push_write(eq_addr(p, k, 1'b0), eq_coef[SET_A][p][k][31:0]);
+        for (int i = 0; i < 8 + (k + p) % 4; i++) begin
+          u_ahb.push(2'b00, 1'b0, 32'h0, 32'h0, 3'b010, 1'b1, 0);
+        end
+        u_ahb.push_write(eq_addr(p, k, 1'b1), eq_coef[SET_A][p][k][63:32]);
+        if (u_ahb.queued >= 48) begin
+          run_writes("EQ writes during traffic");
+        end
+      end
+    end
+    if (u_ahb.queued > 0) begin
+      run_writes("EQ writes during traffic");
+    end
     wait_cycles(5 * FRAME_CYCLES);
 
     // the loading bank reads back while the other one broadcasts
@@ -2950,6 +3158,29 @@ module degu_chn_tb;
     if (u_ahb.q_rdata[6] != 32'h2468_ACE0 || u_ahb.q_rdata[7][9:0] != 10'd88) begin
       fail($sformatf("after IDLE, BUSY and another slave's transfers: SCRATCH 0x%08h, ALIGN_RELEASE 0x%08h",
                      u_ahb.q_rdata[6], u_ahb.q_rdata[7]));
+    end
+
+    // transfers with hsel 0 at our addresses change nothing here
+    u_ahb.clear();
+    u_ahb.push_write(ADDR_SCRATCH, 32'h1357_9BDF);
+    u_ahb.push(2'b10, 1'b1, ADDR_SCRATCH, 32'hBAD0_0001, 3'b010, 1'b0, 0);
+    u_ahb.push(2'b10, 1'b1, ADDR_RELEASE, 32'd300, 3'b010, 1'b0, 1);
+    u_ahb.push(2'b10, 1'b1, ADDR_CTRL, 32'h1, 3'b010, 1'b0, 0);
+    u_ahb.push(2'b10, 1'b1, ADDR_ID, 32'h0, 3'b010, 1'b0, 0);
+    u_ahb.push(2'b10, 1'b0, 32'h0200, 32'h0, 3'b000, 1'b0, 2);
+    u_ahb.push(2'b10, 1'b1, ADDR_SCRATCH, 32'hBAD0_0002, 3'b010, 1'b0, 0);
+    u_ahb.push_read(ADDR_SCRATCH);
+    u_ahb.push_read(ADDR_RELEASE);
+    u_ahb.push_read(ADDR_CTRL);
+    bus_run(1'b0);
+    for (int i = 0; i < 10; i++) begin
+      if (u_ahb.q_resp[i] != RESP_OKAY) begin
+        fail($sformatf("transfer %0d around another slave's transfers: %s", i, resp_name(u_ahb.q_resp[i])));
+      end
+    end
+    if (u_ahb.q_rdata[7] != 32'h1357_9BDF || u_ahb.q_rdata[8][9:0] != 10'd88 || u_ahb.q_rdata[9][0] != 1'b0) begin
+      fail($sformatf("another slave's writes reached us: SCRATCH 0x%08h ALIGN_RELEASE 0x%08h CTRL 0x%08h",
+                     u_ahb.q_rdata[7], u_ahb.q_rdata[8], u_ahb.q_rdata[9]));
     end
 
     // a transfer right behind an ERROR goes through
@@ -3242,6 +3473,9 @@ module degu_chn_tb;
     fixed_lead_ns = -1.0;
     double_arm = 1'b0;
     strobe_cycles = 1;
+    strobe_delay = 0;
+    watch_release = 1'b0;
+    watch_lead = 0;
     armed_lane_reset = -1;
     arrival_offset = 20.0;
     calibrated = 1'b0;

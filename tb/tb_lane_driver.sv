@@ -34,6 +34,16 @@ module tb_lane_driver (
   real         marker_launch_ns;
   longint      block_count;
 
+  // header runs: valid headers, then invalid ones, for each queued run
+  int          run_valid [8];
+  int          run_invalid [8];
+  int          runs_queued;
+  int          run_index;
+  int          valid_left;
+  int          invalid_left;
+  bit          runs_active;
+  longint      run_blocks;
+
   initial begin
     lane_clk = 1'b0;
     rx_data = 64'h0;
@@ -53,6 +63,12 @@ module tb_lane_driver (
     control_left = 0;
     marker_launch_ns = 0.0;
     block_count = 0;
+    runs_queued = 0;
+    run_index = 0;
+    valid_left = 0;
+    invalid_left = 0;
+    runs_active = 1'b0;
+    run_blocks = 0;
     for (int i = 0; i < STREAM_WORDS; i++) begin
       words[i] = 64'h0;
     end
@@ -99,12 +115,26 @@ module tb_lane_driver (
     control_left = 1;
   endtask
 
+  task automatic queue_header_run(input int valid_blocks, input int invalid_blocks);
+    run_valid[runs_queued] = valid_blocks;
+    run_invalid[runs_queued] = invalid_blocks;
+    runs_queued = runs_queued + 1;
+  endtask
+
+  task automatic start_header_runs();
+    valid_left = run_valid[0];
+    invalid_left = run_invalid[0];
+    run_index = 1;
+    run_blocks = 0;
+    runs_active = 1'b1;
+  endtask
+
   function automatic bit marker_busy();
     return marker_pending || marker_now;
   endfunction
 
   function automatic bit errors_busy();
-    return (bad_left > 0) || (control_left > 0);
+    return (bad_left > 0) || (control_left > 0) || runs_active;
   endfunction
 
   // lane clock
@@ -160,6 +190,11 @@ module tb_lane_driver (
       rx_sync = bad_left[0] ? 2'b00 : 2'b11;
       rx_data = {$urandom, $urandom};
       bad_left = bad_left - 1;
+    end else if (runs_active && valid_left == 0 && invalid_left > 0) begin
+      rx_sync = invalid_left[0] ? 2'b11 : 2'b00;
+      rx_data = {$urandom, $urandom};
+      invalid_left = invalid_left - 1;
+      run_blocks = run_blocks + 1;
     end else if (control_left > 0) begin
       rx_sync = 2'b10;
       rx_data = OTHER_CONTROL;
@@ -179,6 +214,22 @@ module tb_lane_driver (
       rx_sync = 2'b01;
       rx_data = scramble(payload);
       word_index = (word_index + 1) % STREAM_WORDS;
+      if (runs_active && valid_left > 0) begin
+        valid_left = valid_left - 1;
+        run_blocks = run_blocks + 1;
+      end
+    end
+
+    // next run once this one is sent
+    if (runs_active && valid_left == 0 && invalid_left == 0) begin
+      if (run_index < runs_queued) begin
+        valid_left = run_valid[run_index];
+        invalid_left = run_invalid[run_index];
+        run_index = run_index + 1;
+      end else begin
+        runs_active = 1'b0;
+        runs_queued = 0;
+      end
     end
   end
 
