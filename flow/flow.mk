@@ -1,0 +1,217 @@
+# OpenROAD-flow-scripts runs of the partition chn_part and the top degu_chn, into build/
+#
+# Each stage keeps its result under build/LEVEL/ and reruns only when the content hash of its
+# inputs changes: the sources, constraints and hook scripts it reads, the flow settings of that
+# stage (as the flow itself prints them) and the previous stage's result. Elaboration runs on any
+# source change and takes seconds, and synthesis then reruns only if the elaborated design differs.
+# Run from the repository root, one flow at a time.
+
+FLOW_CORES = 4
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DEGU_RTL ?= rtl/degu_pkg.sv $(filter-out rtl/degu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'DEGU_RTL=$(DEGU_RTL)'
+FLOW_SUM = flow/scripts/content_sum.sh
+FLOW_TIMES = build/flow_times.log
+
+# $(call flow_sum,SUM_FILE,ORFS_COMMAND,VARIABLES,FILES)
+define flow_sum
+	@mkdir -p $(dir $(1))
+	@$(2) -s $(addprefix print-,$(3)) >$(1).vars
+	@$(FLOW_SUM) $(1) $(1).vars $(4)
+endef
+
+# $(call flow_timed,LABEL,COMMANDS)
+define flow_timed
+	@mkdir -p build
+	@start=$$(date +%s); $(2); status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_TIMES); exit $$status
+endef
+
+FLOW_SYNTH_VARS = DESIGN_NAME VERILOG_FILES CORNER LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS \
+  ASAP7_USE_VT SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_HDL_FRONTEND SYNTH_REPEATABLE_BUILD ABC_AREA \
+  ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS SYNTH_MINIMUM_KEEP_SIZE
+FLOW_FLOORPLAN_VARS = DIE_AREA CORE_AREA ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS \
+  MAX_ROUTING_LAYER MACRO_PLACEMENT_TCL MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  IO_CONSTRAINTS PDN_TCL POST_FLOORPLAN_TCL TAPCELL_TCL SDC_FILE FLOW_SDC PLACE_SITE DONT_USE_CELLS \
+  LANE_STRIP CHANNEL EDGE_MARGIN PART_WIDTH PART_HEIGHT
+FLOW_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+  SCAN_CHAINS SCAN_BUFFER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS
+FLOW_HOOKS = flow/scripts/scan_swap.tcl flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/detail_place_post.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# chn_part
+FLOW_PART = build/chn_part
+FLOW_PART_RESULTS = $(FLOW_PART)/results/asap7/chn_part/base
+FLOW_PART_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/chn_part/config.mk WORK_HOME=$(FLOW_PART)
+FLOW_PART_SDC = $(wildcard constraints/chn_part/*.sdc) flow/chn_part/flow.sdc
+
+.PHONY: flow-chn_part-synth flow-chn_part-floorplan flow-chn_part-place flow-chn_part-abstract
+flow-chn_part-synth: $(FLOW_PART)/synth.odb
+flow-chn_part-floorplan: $(FLOW_PART)/floorplan.odb
+flow-chn_part-place: $(FLOW_PART)/placed.odb
+flow-chn_part-abstract: $(FLOW_PART)/abstract/chn_part.lef
+
+$(FLOW_PART)/sources.sum: FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_SYNTH_VARS),$(DEGU_RTL))
+
+$(FLOW_PART)/elaborated.rtlil: $(FLOW_PART)/sources.sum
+	$(call flow_timed,chn_part elaborate,$(FLOW_PART_ORFS) do-yosys-canonicalize)
+	cp $(FLOW_PART_RESULTS)/1_1_yosys_canonicalize.rtlil $@
+
+$(FLOW_PART)/netlist.sum: $(FLOW_PART)/elaborated.rtlil FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_SYNTH_VARS),$(FLOW_PART)/elaborated.rtlil)
+
+$(FLOW_PART)/synth.v: $(FLOW_PART)/netlist.sum
+	$(call flow_timed,chn_part synth,$(FLOW_PART_ORFS) do-yosys)
+	cp $(FLOW_PART_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_PART)/synth.sum: $(FLOW_PART)/synth.v FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),SDC_FILE,$(FLOW_PART)/synth.v $(FLOW_PART_SDC))
+
+$(FLOW_PART)/synth.odb: $(FLOW_PART)/synth.sum
+	cp flow/chn_part/flow.sdc $(FLOW_PART_RESULTS)/1_2_yosys.sdc
+	$(call flow_timed,chn_part netlist database,$(FLOW_PART_ORFS) do-1_synth)
+	cp $(FLOW_PART_RESULTS)/1_synth.odb $@
+
+$(FLOW_PART)/floorplan.sum: $(FLOW_PART)/synth.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_FLOORPLAN_VARS),$(FLOW_PART)/synth.odb $(FLOW_PART_SDC) \
+	  flow/scripts/chn_part_macros.tcl flow/scripts/chn_part_pins.tcl \
+	  flow/scripts/chn_part_pdn.tcl flow/scripts/scan_swap.tcl)
+
+$(FLOW_PART)/floorplan.odb: $(FLOW_PART)/floorplan.sum
+	$(call flow_timed,chn_part floorplan,$(FLOW_PART_ORFS) clean_floorplan >/dev/null && $(FLOW_PART_ORFS) do-floorplan)
+	cp $(FLOW_PART_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_PART)/place.sum: $(FLOW_PART)/floorplan.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_PLACE_VARS),$(FLOW_PART)/floorplan.odb \
+	  flow/scripts/chn_part_channels.tcl $(FLOW_HOOKS))
+
+$(FLOW_PART)/placed.odb: $(FLOW_PART)/place.sum
+	$(call flow_timed,chn_part place,$(FLOW_PART_ORFS) clean_place >/dev/null && $(FLOW_PART_ORFS) do-place)
+	cp $(FLOW_PART_RESULTS)/3_place.odb $@
+
+# worst setup paths of the placed partition at the slow corner
+.PHONY: flow-chn_part-paths
+flow-chn_part-paths: $(FLOW_PART)/placed.odb
+	PATHS_LIBS="$$(sed -n 's/^SLOW_LIB_FILES: //p' $(FLOW_PART)/floorplan.sum.vars)" PATHS_DB=$< \
+	  PATHS_SDC=constraints/chn_part/func.sdc PATHS_COUNT=20 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/report_paths.tcl >$(FLOW_PART)/paths.log 2>&1
+	@sed -n '/^tns/,$$p' $(FLOW_PART)/paths.log
+
+# The top reads the partition through an abstract LEF and one timing view per corner, each
+# corner written in a session of its own.
+$(FLOW_PART)/abstract.sum: $(FLOW_PART)/placed.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,$(FLOW_PART)/placed.odb \
+	  $(FLOW_PART_SDC) flow/scripts/abstract.tcl)
+
+$(FLOW_PART)/abstract/chn_part.lef: $(FLOW_PART)/abstract.sum
+	@mkdir -p $(@D)
+	$(call flow_timed,chn_part abstract,\
+	  for corner in slow fast typical; do \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(FLOW_PART)/placed.odb ABSTRACT_DIR=$(@D) \
+	    ABSTRACT_SDC=constraints/chn_part/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    ABSTRACT_LIBS="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" $(FLOW_PART)/abstract.sum.vars)" \
+	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/abstract.tcl >$(@D)/$$corner.log 2>&1 || exit 1; \
+	  done)
+
+# degu_chn
+FLOW_TOP = build/degu_chn
+FLOW_TOP_RESULTS = $(FLOW_TOP)/results/asap7/degu_chn/base
+FLOW_TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/degu_chn/config.mk WORK_HOME=$(FLOW_TOP)
+FLOW_TOP_SDC = $(wildcard constraints/degu_chn/*.sdc) flow/degu_chn/flow.sdc
+FLOW_ABSTRACT = $(FLOW_PART)/abstract/chn_part.lef $(FLOW_PART)/abstract/chn_part_slow.lib \
+  $(FLOW_PART)/abstract/chn_part_fast.lib $(FLOW_PART)/abstract/chn_part_typical.lib
+
+.PHONY: flow-degu_chn-synth flow-degu_chn-floorplan flow-degu_chn-place
+flow-degu_chn-synth: $(FLOW_TOP)/synth.odb
+flow-degu_chn-floorplan: $(FLOW_TOP)/floorplan.odb
+flow-degu_chn-place: $(FLOW_TOP)/placed.odb
+
+$(FLOW_TOP)/sources.sum: $(FLOW_PART)/abstract/chn_part.lef FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_SYNTH_VARS),$(DEGU_RTL) $(FLOW_PART)/abstract/chn_part_slow.lib)
+
+$(FLOW_TOP)/elaborated.rtlil: $(FLOW_TOP)/sources.sum
+	$(call flow_timed,degu_chn elaborate,$(FLOW_TOP_ORFS) do-yosys-canonicalize)
+	cp $(FLOW_TOP_RESULTS)/1_1_yosys_canonicalize.rtlil $@
+
+$(FLOW_TOP)/netlist.sum: $(FLOW_TOP)/elaborated.rtlil FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_SYNTH_VARS),$(FLOW_TOP)/elaborated.rtlil \
+	  $(FLOW_PART)/abstract/chn_part_slow.lib)
+
+$(FLOW_TOP)/synth.v: $(FLOW_TOP)/netlist.sum
+	$(call flow_timed,degu_chn synth,$(FLOW_TOP_ORFS) do-yosys)
+	cp $(FLOW_TOP_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_TOP)/synth.sum: $(FLOW_TOP)/synth.v FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),SDC_FILE,$(FLOW_TOP)/synth.v $(FLOW_TOP_SDC) $(FLOW_ABSTRACT))
+
+$(FLOW_TOP)/synth.odb: $(FLOW_TOP)/synth.sum
+	cp flow/degu_chn/flow.sdc $(FLOW_TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_timed,degu_chn netlist database,$(FLOW_TOP_ORFS) do-1_synth)
+	cp $(FLOW_TOP_RESULTS)/1_synth.odb $@
+
+$(FLOW_TOP)/floorplan.sum: $(FLOW_TOP)/synth.odb FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_FLOORPLAN_VARS),$(FLOW_TOP)/synth.odb $(FLOW_TOP_SDC) \
+	  $(FLOW_ABSTRACT) flow/scripts/degu_chn_macros.tcl \
+	  flow/scripts/degu_chn_pins.tcl flow/scripts/degu_chn_pdn.tcl flow/scripts/scan_swap.tcl)
+
+$(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.sum
+	$(call flow_timed,degu_chn floorplan,$(FLOW_TOP_ORFS) clean_floorplan >/dev/null && $(FLOW_TOP_ORFS) do-floorplan)
+	cp $(FLOW_TOP_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_TOP)/place.sum: $(FLOW_TOP)/floorplan.odb FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_PLACE_VARS),$(FLOW_TOP)/floorplan.odb \
+	  flow/scripts/degu_chn_channels.tcl $(FLOW_HOOKS))
+
+$(FLOW_TOP)/placed.odb: $(FLOW_TOP)/place.sum
+	$(call flow_timed,degu_chn place,$(FLOW_TOP_ORFS) clean_place >/dev/null && $(FLOW_TOP_ORFS) do-place)
+	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
+
+# checks of the placed levels, and of each bad input, which must fail
+FLOW_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl
+# $(call flow_check_env,LEVEL)
+flow_check_env = CHECK_LEVEL=$(1) CHECK_DB=build/$(1)/placed.odb \
+  CHECK_SETTINGS="build/$(1)/floorplan.sum.vars build/$(1)/place.sum.vars" \
+  CHECK_LIBS="$$(sed -n 's/^SLOW_LIB_FILES: //p' build/$(1)/floorplan.sum.vars)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+FLOW_CASES = $(sort $(wildcard tests/cases/flow_*))
+
+.PHONY: flow-check-chn_part flow-check-degu_chn flow-check-cases
+flow-check-chn_part: $(FLOW_PART)/placed.odb
+	@$(call flow_check_env,chn_part) CHECK_SDC="constraints/chn_part/func.sdc constraints/chn_part/shift.sdc" \
+	  $(FLOW_CHECK) >$(FLOW_PART)/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|  |check_floorplan)' $(FLOW_PART)/check.log; exit $$status
+
+flow-check-degu_chn: $(FLOW_TOP)/placed.odb
+	@$(call flow_check_env,degu_chn) CHECK_SDC="constraints/degu_chn/func.sdc constraints/degu_chn/shift.sdc" \
+	  $(FLOW_CHECK) >$(FLOW_TOP)/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|  |check_floorplan)' $(FLOW_TOP)/check.log; exit $$status
+
+# Each case is a bad input on the placed partition that names the check it must fail
+# (tests/cases/flow_CHECK.tcl, sourced once the design is loaded, or flow_CHECK.sdc).
+flow-check-cases: $(FLOW_PART)/placed.odb
+	@mkdir -p $(FLOW_PART)/cases
+	@passed=0; failed=0; \
+	for case in $(FLOW_CASES); do \
+	  check=$$(basename $$case | sed 's/^flow_//; s/\.[a-z]*$$//'); \
+	  log=$(FLOW_PART)/cases/$$check.log; \
+	  if [ "$${case##*.}" = sdc ]; then \
+	    $(call flow_check_env,chn_part) CHECK_SDC=$$case $(FLOW_CHECK) >$$log 2>&1; \
+	  else \
+	    $(call flow_check_env,chn_part) CHECK_SDC=constraints/chn_part/func.sdc CHECK_CASE=$$case \
+	      $(FLOW_CHECK) >$$log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$check" $$log; then \
+	    echo "case $$check: fails as it must"; passed=$$((passed+1)); \
+	  else \
+	    echo "case $$check: exit $$status without FAIL $$check (see $$log)"; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "flow cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

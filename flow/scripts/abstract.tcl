@@ -1,0 +1,19 @@
+# Partition views for the top from the placed partition: a timing model for one corner and the
+# abstract LEF. Environment: ABSTRACT_CORNER, ABSTRACT_LIBS, ABSTRACT_DB, ABSTRACT_SDC, ABSTRACT_DIR.
+
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DB)
+
+# The port drivers stay out of the model: write_timing_model would count the clock port's driving
+# cell into every arc.
+rename set_driving_cell ignored_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name chn_part_$::env(ABSTRACT_CORNER) \
+  $::env(ABSTRACT_DIR)/chn_part_$::env(ABSTRACT_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/chn_part.lef

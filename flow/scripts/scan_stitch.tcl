@@ -1,0 +1,263 @@
+# Scan chain stitching by location after global placement
+#
+# SCAN_CHAINS lists each chain as {clock_port scan_in_bit sink}, where the sink is a scan output
+# port or, at the top, a partition's scan input pin. A chain takes scan flops of its own clock
+# domain only, and chains of one domain share its flops in a serpentine order over the die. No
+# chain ends on the first stage of a synchronizer, because that stage must feed its second stage
+# and nothing else outside the chain.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(5.4 * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
+set buffer_in A
+set buffer_out Y
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+  regexp {^INV} [[$inst getMaster] getName]
+}
+
+# The clock port behind a clock pin, through clock gates and buffers.
+proc clock_port {iterm} {
+  while {1} {
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      set iterm [input_pin $inst]
+    } else {
+      return ""
+    }
+  }
+}
+
+# The register that drives a data pin directly or through buffers and inverters, if any.
+proc source_register {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      return ""
+    }
+    if {[[$inst getMaster] isSequential]} {
+      return [expr {[$inst findITerm CLK] eq "NULL" ? "" : $inst}]
+    }
+    if {!([is_buffer $inst] || [is_inverter $inst])} {
+      return ""
+    }
+    set iterm [input_pin $inst]
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# scan flops by clock domain
+set domains {}
+set domain_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [$inst findITerm CLK]]
+  dict lappend domains $port $inst
+  dict set domain_of $inst $port
+}
+
+# first stages of synchronizers: fed straight from a register of another domain
+set first_stages {}
+dict for {inst port} $domain_of {
+  set source [source_register [$inst findITerm D]]
+  if {$source eq ""} continue
+  set source_port [clock_port [$source findITerm CLK]]
+  if {$source_port ne "" && $source_port ne $port} {
+    dict set first_stages $inst 1
+  }
+}
+
+# scan input net, after the port buffer if there is one
+proc scan_source {block bit} {
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[output_pin [[lindex $loads 0] getInst]] getNet]
+  }
+  return $net
+}
+
+proc sink_location {block sink} {
+  if {[regexp {^(.*)/([^/]*)$} $sink -> inst_name pin]} {
+    return [centre [$block findInst $inst_name]]
+  }
+  set box [[lindex [[$block findBTerm $sink] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_location {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Takes the sink off its present driver and returns what the chain must drive: {buffer pin} for
+# the input of a port buffer in front of an output port, which stays as the chain's last cell,
+# else {pin} or {port}.
+proc detach_sink {block sink} {
+  if {[regexp {^(.*)/([^/]*)$} $sink -> inst_name pin]} {
+    set kind pin
+    set point [[$block findInst $inst_name] findITerm $pin]
+  } else {
+    set kind port
+    set point [$block findBTerm $sink]
+    set driver [driver_of [$point getNet]]
+    if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [[$point getNet] getITerms]] == 1} {
+      set kind buffer
+      set point [input_pin [$driver getInst]]
+    }
+  }
+  set old_net [$point getNet]
+  $point disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set driver [driver_of $old_net]
+    set loads [expr {[llength [$old_net getITerms]] - ($driver ne "" ? 1 : 0)}]
+    if {$loads == 0 && $driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+  return [list $kind $point]
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+dict for {port flops} $domains {
+  set chains {}
+  foreach chain $::env(SCAN_CHAINS) {
+    if {[lindex $chain 0] eq $port} {
+      lappend chains $chain
+    }
+  }
+  if {[llength $chains] == 0} {
+    error "no scan chain for the [llength $flops] scan flops on $port"
+  }
+
+  # serpentine order: rows of bands, west to east and back
+  set keyed {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  set count [llength $chains]
+  set total [llength $ordered]
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock bit sink
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set members [lrange $ordered $first $last]
+    incr index
+
+    # run from the end nearer the scan input to the end nearer the sink
+    set start [port_location $block "scan_in\[$bit\]"]
+    set finish [sink_location $block $sink]
+    set forward [expr {[distance $start [centre [lindex $members 0]]] + [distance [centre [lindex $members end]] $finish]}]
+    set backward [expr {[distance $start [centre [lindex $members end]]] + [distance [centre [lindex $members 0]] $finish]}]
+    if {$backward < $forward} {
+      set members [lreverse $members]
+    }
+
+    # no synchronizer first stage at the end
+    set end [expr {[llength $members] - 1}]
+    while {$end > 0 && [dict exists $first_stages [lindex $members $end]]} {
+      incr end -1
+    }
+    if {[dict exists $first_stages [lindex $members $end]]} {
+      error "scan chain $bit holds first stages only"
+    }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+
+    set net [scan_source $block $bit]
+    lassign [detach_sink $block $sink] kind sink_point
+    foreach inst $members {
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+    }
+    if {$kind eq "buffer"} {
+      $sink_point connect $net
+    } else {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+      lassign [centre [lindex $members end]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm $buffer_in] connect $net
+      set out_net [odb::dbNet_create $block "scan_chain_${bit}_out"]
+      [$buffer findITerm $buffer_out] connect $out_net
+      $sink_point connect $out_net
+    }
+    utl::report "Scan chain $bit on $clock: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
+}

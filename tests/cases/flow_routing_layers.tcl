@@ -1,0 +1,2 @@
+# Bad input: routing allowed one layer higher than the level owns
+$block setMaxRoutingLayer [expr {[$block getMaxRoutingLayer] + 1}]
