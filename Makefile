@@ -11,7 +11,7 @@ MODELS := $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_FILES := tb/degu_chn_tb.sv $(filter-out tb/degu_chn_tb.sv,$(wildcard tb/tb_*.sv))
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl
 
-.PHONY: all test ci model-test vectors unit sim signoff-bench early clean
+.PHONY: all ci model-test vectors unit sim signoff-bench clean
 
 all: sim
 
@@ -69,6 +69,19 @@ unit: $(foreach u,$(UNITS),$(BUILD)/unit/$(u)/Vunit)
 # sign-off groups that need only the sources
 signoff-bench:
 	signoff run signoff/degu_chn.toml --only lock,design,bench
+
+# continuous integration: everything that needs no routed layout
+CI_THREADS ?= 8
+ci:
+	$(MAKE) model-test
+	$(MAKE) unit THREADS=$(CI_THREADS)
+	signoff run signoff/degu_chn.toml --only lock,design,bench,mutants
+	$(MAKE) flow-chn_part-place flow-degu_chn-synth
+	$(MAKE) flow-check-chn_part flow-check-cases
+	signoff run signoff/chn_part.toml --early build/chn_part/placed.odb
+	signoff run signoff/degu_chn.toml --early build/degu_chn/synth.v
+	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
+	@echo "ci: all steps passed"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit

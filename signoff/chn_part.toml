@@ -36,3 +36,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Port budgets of the partition. Every core-side port meets a register in the top beside the pin
+# and one at the partition's edge, and every lane port the lane port register in the top's west
+# strip, so each side gets 40% of its clock's period.
+[[timing.port]]
+name = ["lane_data*", "lane_sync*", "scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 1.422]
+output_ns = [0.0, 1.422]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -50,3 +50,49 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 [power]
 workload = "test=workload"
+
+# Scan ports in functional mode: each chain takes the budget of the clock it shifts on, 40% of the
+# period like the partition's own ports (chains 0, 4, 8 and 12 run on the lane clocks).
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[4]", "scan_in[8]", "scan_in[12]", "scan_out[0]", "scan_out[4]", "scan_out[8]", "scan_out[12]"]
+modes = ["func"]
+input_ns = [0.0, 1.422]
+output_ns = [0.0, 1.422]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+
+# Scan shift: functional ports keep their functional budgets, scan ports get 40% of the shift period.
+[[timing.port]]
+name = ["lane0_rx_*", "lane1_rx_*", "lane2_rx_*", "lane3_rx_*"]
+modes = ["shift"]
+input_ns = [1.6, 1.6]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["align_strobe"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

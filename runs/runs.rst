@@ -1,0 +1,59 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at the slow corner with the flow's
+constraints (5% derates, 3% setup uncertainty), before the clock tree unless the stage says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - chn_part
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,623 cells, 1,212 macros
+     - r01_first_synthesis.rst
+   * - r02
+     - chn_part
+     - detailed placement
+     - +38
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 6,067 (54%)
+     - r02_chn_part_place.rst
+   * - r03
+     - degu_chn
+     - detailed placement
+     - -36
+     - -36
+     - not repaired
+     - n/a
+     - n/a
+     - 49,751 (69%)
+     - r03_degu_chn_place.rst
+   * - r04
+     - chn_part
+     - clock tree, global route stopped
+     - 0 after tree
+     - 0
+     - 3,563 buffers
+     - not reached
+     - n/a
+     - n/a
+     - r04_chn_part_route_trial.rst
