@@ -1,0 +1,228 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it. Every row
+below is a case that failed on the plan as it then stood, with the fix that the plan and the
+specification now carry. Rows 1 to 12 come from the first round, which also covered rates,
+budgets and pin counts. Rows 13 to 18 come from the second round, and each of these cases held
+for the plan at the time. Rows 19 and 20 were found while the specification was written.
+
+The last column names the run that shows the fix. Bench runs are the ``+test=NAME`` runs of the
+top-level testbench ``tb/degu_chn_tb.sv``, and every run checks each output beat against the
+model and fails on any valid beat outside a kept frame. Where no run covers a row yet, the entry
+says what must show it.
+
+.. list-table:: Verification results
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - bench (``signoff run --only bench``)
+     - all 11 runs pass
+   * - mutants (``signoff run --only mutants``)
+     - 29 of 30 caught over all modules, 19 of 20 in the control logic
+   * - coverage (``signoff run --only coverage``)
+     - passes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With four words of skew the earliest lane legally holds six entries. A write side that
+       judges full from its own copy of the read pointer sees that pointer two to three words
+       late and reports overflow, a lane error at a legal skew.
+     - serious
+     - The write side writes unconditionally and never judges full. The read side judges both
+       errors, with a write pointer that lags by less than one word.
+     - bench run deskew, with up to 14 ns of skew at many arrival phases over many alignments and
+       no lane error
+   * - 2
+     - Reporting the markers to the top, deciding and sending a release back takes 12 to 15
+       core cycles after the last marker, and the limit is 8.
+     - serious
+     - The marker is kept as a tagged entry. The strobe-cleared count reaches every partition
+       through the same registers, and each read side releases itself at ``ALIGN_RELEASE``.
+       ``align_ctrl`` only checks the result.
+     - bench run deskew, which reads ``ALIGN_ARRIVALn``, sets R from the readings and aligns at one
+       latency over many arrival phases. No run yet checks that each of the four count paths has
+       exactly two top registers, and a netlist check must show it.
+   * - 3
+     - In the second half of a frame the first FFT delay holds x[n] - x[n+32]. With 23-bit
+       inputs, +4,194,303 and -4,194,304 give a difference that wraps in a 23-bit field of the
+       32x46 macro.
+     - serious
+     - The FIR output is 22 bits per component, the delay holds 23 and the FFT grows to 28.
+     - bench run workload, whose vectors hold a period-64 square wave of 32 samples at +2047 and 32
+       at -2048 on I and Q
+   * - 4
+     - Coefficients are loaded and captures read back with no window open. Behind the window's
+       root gates the SRAMs and the capture control have no clock, so the handshake never
+       completes and the AHB bus hangs.
+     - serious
+     - The SRAM access gates hang on the ungated core branch, and the capture control has its
+       own gate.
+     - bench runs coef and capture, with coefficient loads, read-back and a capture with the window
+       closed, and later windows that use the loaded sets
+   * - 5
+     - Closing the window at an input frame boundary freezes the merge register with
+       ``tvalid`` high, strands the frames in flight, stops the branch counter ahead of the
+       partitions, and a fixed three-frame flush is one frame short at five taps.
+     - serious
+     - The input stops at the boundary and the datapath runs on until the frames in flight have
+       left. ``tvalid`` and ``tlast`` come from the frames' own bits on the ungated clock. The
+       schedule restarts at each opening and the flush is ``TAPS - 1`` frames.
+     - bench run window, with repeated openings and closings in mid-traffic, a close in the flush
+       and a reopening at the next boundary, every kept frame sent once
+   * - 6
+     - y[0] needs x[63] of its own frame, which a natural-order read delivers 126 cycles later.
+       A sliding window gives channel 0 the previous frame's x[63] and channel 63 the next
+       frame's x[0].
+     - serious
+     - The reorder read fetches x[63] on a spare cycle before x[0] and holds x[0] for y[63],
+       65 reads per frame.
+     - bench run workload, whose vectors hold tones in channels 0, 1, 62 and 63 with equalizer
+       coefficients that are never zero
+   * - 7
+     - A synchronous reset does not reach flops behind a closed gate. A core reset while idle
+       leaves the capture state, the bank bits and the output valid as they were. Four-state
+       simulation hides this, because an unknown enable lets the gated clock toggle.
+     - serious
+     - Every clock gate enable is ORed with its domain's reset.
+     - bench run reset_closed, each domain reset alone behind closed gates with the status and
+       settings read back, and the four-state reset check (``checks/xcheck_tb.sv``)
+   * - 8
+     - The AHB port says OKAY to core-side writes during a core reset, a toggle handshake
+       replays its last request after one side resets, a synchronizer on ``hresetn`` loses a
+       transfer in the first cycle after reset, and back-to-back writes overrun a one-cycle
+       handshake.
+     - serious
+     - Core-side accesses use a four-phase handshake with held data and get ERROR while the core
+       is in reset. Both ends return to idle on either reset. ``hresetn`` is a plain synchronous
+       reset.
+     - bench runs ahb, reset_open and reset_closed, with ERROR on core-side accesses during a core
+       reset, an access in the first cycle after each reset ends, and back-to-back core-side
+       writes read back
+   * - 9
+     - A lane reset clears the write pointer in one step, the read side goes on popping stale
+       entries as samples, and one ``tvalid`` covers two feedlines. A core reset has the mirror
+       case.
+     - serious
+     - Each lane reset also reaches its read side and the core reset every lane side, so both
+       pointers always clear together. Any lane loss drops the alignment of all four lanes
+       and ``tvalid`` until a new arm and strobe.
+     - bench runs reset_open and lane_errors, each lane reset alone and a lock loss in
+       mid-traffic, then realignment at the same latency
+   * - 10
+     - With a periodic reference the far ends send a marker after every strobe. A marker in a
+       running lane takes a data word's place, so each buffer loses one word of fill and
+       underflows within two or three strobes.
+     - serious
+     - Strobes count only when armed, a marker is accepted only while the lane waits for it, a
+       marker in a running lane is a lane error, and one marker is sent per arm.
+     - bench run lane_errors, with a marker injected into a running lane, and bench run deskew,
+       with strobes while aligned
+   * - 11
+     - At 0.104 um^2 a cell the 131 x 57 um partition of the first plan starts at 54%, but placed
+       ASAP7 logic averages 0.111 to 0.121 um^2 a cell, and the scan flops swapped in after
+       floorplan add 160 to 400 um^2. The real start is 59 to 62%.
+     - serious
+     - The outline comes from the synthesized cells with every flop at scan flop area, and the
+       top grows with it (plan, Partition outline).
+     - the first synthesis, whose counts replaced the estimates, and ``checks/slvt_utilization.py``
+       on the placed partition, which starts at the planned utilization
+   * - 12
+     - The AXI outputs must be at the pin 462 ps after the clock, and a register 300 to 600 ps
+       down a balanced tree cannot meet a 400 ps output delay.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers, so the insertion
+       cancels and about 150 ps of the 462 ps is used. The port registers must lie within 30 ps
+       of their mean arrival.
+     - not shown yet. The sign-off timing of the routed layout must show it. At placement the
+       top's only failing path is a scan output port, so the AXI4-Stream outputs meet their
+       budget before the clock tree.
+   * - 13
+     - After a lane reset or a failed alignment only the reset lane waits for a marker. The
+       running lanes reject the next marker as an error, their heads hold no marker at the
+       release, and every later arm fails until a core reset. Flushing only the read sides also
+       clears one pointer alone.
+     - serious
+     - Every arm sends a four-phase realign request into each lane side, which clears both
+       pointers and returns ``lane_rx`` to ``WAIT``. The strobe counts only after all four have
+       acknowledged.
+     - bench runs lane_errors, reset_open and reset_closed, with a lane reset alone, a failed
+       attempt after a late marker and a marker ahead of the arm, each followed by an arm that
+       aligns
+   * - 14
+     - Resets that assert asynchronously drive synchronous resets and gate enables in running
+       logic. A lane reset that falls just before a core edge can clear some read-side flops,
+       leave others, or glitch a gate, while the top samples those signals. Zero-delay
+       simulation shows a clean reset.
+     - serious
+     - Two plain flops follow each reset synchronizer, and only their output is used, so the
+       reset also asserts on a clock edge.
+     - bench runs reset_open and reset_closed, with lane and core resets asserted 5 ps to 0.87 ns
+       before a core edge, in mid-traffic and behind closed gates, and a core reset of 0.3 ns
+       between two edges. Zero-delay simulation cannot show
+       the hazard itself, and a crossing check that finds no logic on the asynchronous stage is
+       still to be written.
+   * - 15
+     - Closing the window loses its last two frames and cuts the one before short if ``tvalid``
+       follows the input window, and the model and the merge can read the plan differently.
+     - serious
+     - Each frame carries its own valid bit to the merge, and ``tvalid``, ``tlast`` and the stop
+       of a capture at the end of a window come from that bit.
+     - bench run window, with every frame of a window sent with ``tlast`` and capture buffer 1
+       stopping after the last beat of a one-frame window
+   * - 16
+     - A swap request is acknowledged at once but takes effect up to a frame later, so a
+       coefficient write soon after it lands in the set about to become active. A swap that
+       waits for a frame boundary before the first alignment never completes.
+     - serious
+     - A swap completes only once it has taken effect, and at once while no frames run, with the
+       active bank bit on the ungated clock. Both coefficient stores work this way.
+     - bench run coef, with coefficient writes right after a FIR and an equalizer swap in
+       mid-traffic and swaps before the first alignment
+   * - 17
+     - With the eight-cycle budget the latest lane's next word can be seen only one cycle before
+       a pop that waits one word after the release, and a drifting phase then underflows a
+       correctly aligned lane.
+     - serious
+     - The first pop comes six cycles after the release compare, which leaves two to three
+       cycles for the latest lane. The plan derives the drift allowed either way.
+     - bench run drift, with the latest lane (marker about four counts before the release)
+       moved 1.74 ns later and the earliest 1.74 ns earlier and back without a lane error, then
+       each moved 10 ns until it reports its fault
+   * - 18
+     - With no window open and no capture running the capture control has no clock. A trigger
+       then never starts a capture, and a later read returns the previous capture without an
+       ERROR.
+     - serious
+     - Pending triggers and setting writes are held on the ungated clock and open the capture
+       gate until the control has taken them.
+     - bench run capture, with a trigger while the window is closed, the words compared with the
+       popped words, and a read of a recording buffer answered with ERROR
+   * - 19
+     - An arm with the window open, a strobe right after the handshake and a small
+       ``ALIGN_RELEASE`` realign the top within about 100 cycles, while the frames in flight take
+       about 300 cycles to drain. Those frames still carry keep = 1 and reach the port under the
+       new alignment.
+     - serious
+     - The merge passes beats only once a kept frame of the current alignment has reached the
+       partition pins.
+     - bench runs deskew, reset_open, lane_errors and drift, which failed before the fix and pass
+       with it
+   * - 20
+     - Capture buffer 0 started with the window closed is not stopped by an alignment loss. It
+       waits while its lane is stopped and then records the words of the next alignment as if
+       they followed.
+     - minor
+     - Buffer 0 stops at once when the top leaves ``ALIGNED`` once it holds a word.
+     - bench run reset_open, with a lane reset during a triggered capture of buffer 0. That run has
+       the window open. The case as found, with the window closed, is in no run yet.
