@@ -81,7 +81,7 @@ ci:
 	signoff run signoff/chn_part.toml --early build/chn_part/placed.odb
 	signoff run signoff/degu_chn.toml --early build/degu_chn/synth.v
 	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
-	@echo "ci: all steps passed"
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
