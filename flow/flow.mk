@@ -39,6 +39,16 @@ FLOW_FLOORPLAN_VARS = DIE_AREA CORE_AREA ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB
 FLOW_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
   SCAN_CHAINS SCAN_BUFFER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS
+FLOW_CTS_VARS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
+  CTS_BUF_LIST CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_USE_CELLS FLOW_SDC
+FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FASTROUTE_TCL \
+  PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
+  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS
+FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
+  PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
+FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
+  POST_FINAL_REPORT_TCL GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 FLOW_HOOKS = flow/scripts/scan_swap.tcl flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/detail_place_post.tcl
 
@@ -52,10 +62,15 @@ FLOW_PART_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/chn_part/config.mk WORK_HOME=$(
 FLOW_PART_SDC = $(wildcard constraints/chn_part/*.sdc) flow/chn_part/flow.sdc
 
 .PHONY: flow-chn_part-synth flow-chn_part-floorplan flow-chn_part-place flow-chn_part-abstract
+.PHONY: flow-chn_part-cts flow-chn_part-grt flow-chn_part-route flow-chn_part-final
 flow-chn_part-synth: $(FLOW_PART)/synth.odb
 flow-chn_part-floorplan: $(FLOW_PART)/floorplan.odb
 flow-chn_part-place: $(FLOW_PART)/placed.odb
 flow-chn_part-abstract: $(FLOW_PART)/abstract/chn_part.lef
+flow-chn_part-cts: $(FLOW_PART)/cts.odb
+flow-chn_part-grt: $(FLOW_PART)/grt.odb
+flow-chn_part-route: $(FLOW_PART)/route.odb
+flow-chn_part-final: $(FLOW_PART)/final.odb $(FLOW_PART)/final.gds
 
 $(FLOW_PART)/sources.sum: FORCE
 	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_SYNTH_VARS),$(DEGU_RTL))
@@ -95,6 +110,42 @@ $(FLOW_PART)/place.sum: $(FLOW_PART)/floorplan.odb FORCE
 $(FLOW_PART)/placed.odb: $(FLOW_PART)/place.sum
 	$(call flow_timed,chn_part place,$(FLOW_PART_ORFS) clean_place >/dev/null && $(FLOW_PART_ORFS) do-place)
 	cp $(FLOW_PART_RESULTS)/3_place.odb $@
+
+# Clock tree, then global routing, which is where a run is judged: overflow and slack there
+# decide whether detailed routing is worth its time.
+$(FLOW_PART)/cts.sum: $(FLOW_PART)/placed.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_CTS_VARS),$(FLOW_PART)/placed.odb $(FLOW_PART_SDC) \
+	  flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl)
+
+$(FLOW_PART)/cts.odb: $(FLOW_PART)/cts.sum
+	$(call flow_timed,chn_part cts,$(FLOW_PART_ORFS) clean_cts >/dev/null && $(FLOW_PART_ORFS) do-cts)
+	cp $(FLOW_PART_RESULTS)/4_cts.odb $@
+
+$(FLOW_PART)/grt.sum: $(FLOW_PART)/cts.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_GRT_VARS),$(FLOW_PART)/cts.odb)
+
+$(FLOW_PART)/grt.odb: $(FLOW_PART)/grt.sum
+	$(call flow_timed,chn_part grt,$(FLOW_PART_ORFS) clean_route >/dev/null && $(FLOW_PART_ORFS) do-grt)
+	cp $(FLOW_PART_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_PART)/route.sum: $(FLOW_PART)/grt.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_ROUTE_VARS),$(FLOW_PART)/grt.odb)
+
+$(FLOW_PART)/route.odb: $(FLOW_PART)/route.sum
+	$(call flow_timed,chn_part route,$(FLOW_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(FLOW_PART_RESULTS)/5_route.odb $@
+
+# fill, final report and GDS
+$(FLOW_PART)/final.sum: $(FLOW_PART)/route.odb FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_FINAL_VARS),$(FLOW_PART)/route.odb)
+
+$(FLOW_PART)/final.odb: $(FLOW_PART)/final.sum
+	$(call flow_timed,chn_part final,$(FLOW_PART_ORFS) clean_finish >/dev/null && \
+	  $(FLOW_PART_ORFS) do-finish && $(FLOW_PART_ORFS) do-gds)
+	cp $(FLOW_PART_RESULTS)/6_final.gds $(FLOW_PART)/final.gds
+	cp $(FLOW_PART_RESULTS)/6_final.odb $@
+
+$(FLOW_PART)/final.gds: $(FLOW_PART)/final.odb
 
 # worst setup paths of the placed partition at the slow corner
 .PHONY: flow-chn_part-paths

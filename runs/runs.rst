@@ -57,3 +57,23 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - n/a
      - r04_chn_part_route_trial.rst
+   * - r05
+     - chn_part
+     - detailed placement
+     - +62
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 6,084 (54%)
+     - r05_chn_part_unturned_macros.rst
+   * - r06
+     - chn_part
+     - global route (pins re-placed)
+     - +8 at global route
+     - 0
+     - +10, 3,851 buffers
+     - 0
+     - not reached
+     - 6,521 (58%)
+     - r06_chn_part_port_pin_access.rst

@@ -16,6 +16,8 @@ array set targets {
     {0 lane_clk scan_out[0]} {1 core_clk scan_out[1]} {2 core_clk scan_out[2]} {3 core_clk scan_out[3]}
   }
   chn_part,passes {}
+  chn_part,pin_channel 8.0
+  degu_chn,pin_channel 8.0
   degu_chn,utilization {0.50 0.80}
   degu_chn,max_layer M7
   degu_chn,supply_pin_layer M9
@@ -187,49 +189,96 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides $problems "[llength [$block getBTerms]] ports on their edges"
 
-# macro orientation: legal for the master and, for an SRAM, its pin edge facing the core centre
+# macro orientation: unturned, because the macros' M4 pins lie across the M4 tracks once turned, and
+# for an SRAM the pin edge facing the logic on its nets, with a channel in front of it for the
+# wires and the hold buffers of its inputs
 set problems {}
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set orientations {}
 foreach inst $blocks {
   set master [$inst getMaster]
   set orient [$inst getOrient]
   lappend orientations [$master getName] $orient
-  if {$orient in {R90 R270 MXR90 MYR90} && ![$master getSymmetryR90]} {
-    lappend problems "[$inst getName] turned $orient, which [$master getName] does not allow"
+  if {$orient ni {R0 MX MY R180}} {
+    lappend problems "[$inst getName] turned $orient"
   }
   if {[string match chn_part* [$master getName]]} continue
   set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set pin_x 0.0
   set pin_y 0.0
-  set count 0
+  set pins 0
+  set logic_x 0.0
+  set logic_y 0.0
+  set loads 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set pin [$iterm getBBox]
     set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
     set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
-    incr count
+    incr pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced]} continue
+      set cell_box [$cell getBBox]
+      set logic_x [expr {$logic_x + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+      set logic_y [expr {$logic_y + ([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
+      incr loads
+    }
   }
-  set pin_x [expr {$pin_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
-  set pin_y [expr {$pin_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
-  set to_x [expr {$centre_x - ([$box xMin] + [$box xMax]) / 2.0}]
-  set to_y [expr {$centre_y - ([$box yMin] + [$box yMax]) / 2.0}]
-  # the pin edge is the side the pins lean to; the logic lies towards the core centre
+  if {$pins == 0 || $loads == 0} {
+    lappend problems "[$inst getName] has no connected signal pins"
+    continue
+  }
+  set pin_x [expr {$pin_x / $pins - $centre_x}]
+  set pin_y [expr {$pin_y / $pins - $centre_y}]
+  set logic_x [expr {$logic_x / $loads - $centre_x}]
+  set logic_y [expr {$logic_y / $loads - $centre_y}]
+
+  # the pin edge is the side the pins lean to
   if {abs($pin_x) * [$box getDY] > abs($pin_y) * [$box getDX]} {
-    set facing [expr {$pin_x * $to_x > 0}]
+    set facing [expr {$pin_x * $logic_x > 0}]
+    set edge [expr {$pin_x > 0 ? "east" : "west"}]
   } else {
-    set facing [expr {$pin_y * $to_y > 0}]
+    set facing [expr {$pin_y * $logic_y > 0}]
+    set edge [expr {$pin_y > 0 ? "north" : "south"}]
   }
   if {!$facing} {
-    lappend problems "[$inst getName] ($orient) has its pin edge away from the core centre"
+    lappend problems "[$inst getName] ($orient) has its $edge pin edge away from its logic"
+  }
+
+  # channel to the core edge or the next macro across the pin edge
+  switch $edge {
+    east {set room [expr {[$core xMax] - [$box xMax]}]}
+    west {set room [expr {[$box xMin] - [$core xMin]}]}
+    north {set room [expr {[$core yMax] - [$box yMax]}]}
+    south {set room [expr {[$box yMin] - [$core yMin]}]}
+  }
+  foreach other $blocks {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {$edge in {east west}} {
+      if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+      set gap [expr {$edge eq "east" ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
+    } else {
+      if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+      set gap [expr {$edge eq "north" ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
+    }
+    if {$gap >= 0} {
+      set room [expr {min($room, $gap)}]
+    }
+  }
+  if {$room < $targets($level,pin_channel) * $dbu} {
+    lappend problems "[$inst getName] has [um $room] um in front of its pin edge, under $targets($level,pin_channel) um"
   }
 }
 set copies [lsort -unique [dict values [dict filter $orientations key chn_part*]]]
 if {[llength $copies] > 1} {
   lappend problems "partition copies in different orientations: $copies"
 }
-verdict macro_orientation $problems "[llength $blocks] macros, pin edges facing the logic"
+verdict macro_orientation $problems "[llength $blocks] macros unturned, pin edges facing their logic"
 
 # routing layers
 set problems {}

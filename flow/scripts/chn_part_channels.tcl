@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set depth [expr {round(4.0 * $dbu)}]
+set depth [expr {round(6.0 * $dbu)}]
 set narrow [expr {round(10.0 * $dbu)}]
 
 set macros {}
@@ -20,18 +20,27 @@ foreach inst [$block getInsts] {
 }
 set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
 
-# pin edges face the middle of the core
+# x of the first signal pin's centre
+proc pin_x {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
+# strip on the pin side
 foreach inst $macros {
   set box [$inst getBBox]
-  set halo [[$inst getHalo] yMax]
-  if {[$box yMax] < $middle} {
-    set low [expr {[$box yMax] + $halo}]
+  set halo [[$inst getHalo] xMax]
+  if {2 * [pin_x $inst] > [$box xMin] + [$box xMax]} {
+    set low [expr {[$box xMax] + $halo}]
     set high [expr {$low + $depth}]
   } else {
-    set high [expr {[$box yMin] - $halo}]
+    set high [expr {[$box xMin] - $halo}]
     set low [expr {$high - $depth}]
   }
-  set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
+  set blockage [odb::dbBlockage_create $block $low [$box yMin] $high [$box yMax]]
   $blockage setMaxDensity 50
 }
 

@@ -17,8 +17,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# Turned a quarter, a macro's M4 supply pins run north-south under the M5 straps, so they are
-# joined from the crossing M6 straps instead.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -default \
+# Unturned, a macro's M4 supply pins run east-west under the M5 straps, which join them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -default \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M6}
+add_pdn_connect -grid macros -layers {M4 M5}

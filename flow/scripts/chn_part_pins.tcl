@@ -8,8 +8,11 @@ proc port_names {patterns} {
   return $names
 }
 
-# Spreads the pins evenly between two heights (um), one pin per M4 track at most.
+# Spreads the pins evenly between two heights (um), one pin per M4 track at most. Each pin is an
+# M4 stub along its track, inside the die and touching its edge at x.
 proc place_edge {x names low high} {
+  set length 0.2
+  set x [expr {$x > 0 ? $x - $length / 2 : $length / 2}]
   set pitch 0.048
   set offset 0.012
   set step [expr {($high - $low) / max(1, [llength $names] - 1)}]
@@ -17,7 +20,7 @@ proc place_edge {x names low high} {
   foreach name $names {
     set wanted [expr {round(($low - $offset) / $pitch)}]
     set track [expr {max($track + 1, $wanted)}]
-    place_pin -pin_name $name -layer M4 -location [list $x [expr {$offset + $track * $pitch}]] -pin_size {0.024 0.2}
+    place_pin -pin_name $name -layer M4 -location [list $x [expr {$offset + $track * $pitch}]] -pin_size [list $length 0.024]
     set low [expr {$low + $step}]
   }
 }

@@ -1,9 +1,65 @@
-# After the clock tree: the constraints read afresh, so that the port budgets count from the mean
-# arrival of the built tree, then the timing repair that the stock step skips, and legalization
+# After the clock tree: the SRAM clock pins hung on the register tree, the constraints read afresh
+# so that the port budgets count from the mean arrival of the built tree, then the timing repair
+# that the stock step skips, and legalization
+set block [ord::get_db_block]
+
+# Each macro clock pin joins the tree net of the nearest register or clock gate under the net it
+# was taken from, so that it sees the registers' insertion delay.
+proc is_buffer {inst} {
+  regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+set sinks_of {}
+foreach {iterm net_name} $::macro_clock_pins {
+  if {![dict exists $sinks_of $net_name]} {
+    dict set sinks_of $net_name [tree_sinks [$block findNet $net_name]]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach sink [dict get $sinks_of $net_name] {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register under $net_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect [$best getNet]
+  utl::report [format "%s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$best getNet] getName] [expr {$best_distance / 1000.0}] [[$best getInst] getName]]
+}
+
 set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,4 +1,4 @@
-# Bad input: the south-west macro turned so that its pins face the die edge
+# Bad input: the south-west macro mirrored in place, so that its pins face away from its logic
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros [list [[$inst getBBox] yMin] [[$inst getBBox] xMin] $inst]
@@ -7,6 +7,6 @@ foreach inst [$block getInsts] {
 set macro [lindex [lsort -integer -index 1 [lsort -integer -index 0 $macros]] 0 2]
 set location [$macro getLocation]
 $macro setPlacementStatus PLACED
-$macro setOrient [expr {[$macro getOrient] eq "R270" ? "R90" : "R270"}]
+$macro setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$macro getOrient]]
 $macro setLocation {*}$location
 $macro setPlacementStatus FIRM
