@@ -18,9 +18,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is not signed off. The RTL is complete at full size and passes the bench, mutants and
-coverage. Both levels are placed on the designed floorplan. Clock trees, routing, GDS and the
-layout checks of sign-off have not been run through yet (a first clock tree and global route of
-the partition is recorded in [runs/r04_chn_part_route_trial.rst](runs/r04_chn_part_route_trial.rst)).
+coverage. Both levels are placed on the designed floorplan. The partition has been through its
+clock tree and global route with no overflow, +8 ps setup and +10 ps hold slack
+([runs/r06_chn_part_port_pin_access.rst](runs/r06_chn_part_port_pin_access.rst)). Detailed routing,
+GDS, the top's clock tree and the layout checks of sign-off have not been run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,7 +33,8 @@ the partition is recorded in [runs/r04_chn_part_route_trial.rst](runs/r04_chn_pa
 | top cells (own logic) | about 14,000 (ceiling 28,000) | 6,018 | same |
 | partition outline at 54% | about 139 x 62 um | 160.5 x 72.9 um, 54.2% | [runs/r02_chn_part_place.rst](runs/r02_chn_part_place.rst) |
 | top outline, about 3:2 | about 196 x 294 um | 217.5 x 337.6 um | [runs/r03_degu_chn_place.rst](runs/r03_degu_chn_place.rst) |
-| placed WNS at SS, core | within 5% of 888.89 ps (-44 ps) | chn_part +38 ps, degu_chn -36 ps | r02, r03 |
+| placed WNS at SS, core | within 5% of 888.89 ps (-44 ps) | chn_part +62 ps (unturned macros, r05), degu_chn -36 ps (r03) | r05, r03 |
+| partition after clock tree and global route | no overflow, timing met | overflow 0, setup +8 ps, hold +10 ps | r06 |
 | SLVT share of cells | at most 25% | 12.3% (chn_part, placed) | `make checks-slvt` |
 | core insertion delay, skew | 595 ps, 100 / 80 ps | not measured (no clock tree yet) | |
 | lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | not measured | |
@@ -43,8 +45,8 @@ the partition is recorded in [runs/r04_chn_part_route_trial.rst](runs/r04_chn_pa
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates. The
 cell counts differ from their estimates for the reasons in r01; nothing was padded or cut.
 
-The figures come from commit `HEAD` of the branch that holds this README; each run record names
-what it ran.
+The bench, mutant, coverage and synthesis figures come from commit 22dd32e, the placement and
+route figures from the runs each record names.
 
 ## Building and testing
 
