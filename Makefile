@@ -11,9 +11,9 @@ MODELS := $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_FILES := tb/degu_chn_tb.sv $(filter-out tb/degu_chn_tb.sv,$(wildcard tb/tb_*.sv))
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Irtl
 
-.PHONY: all ci model-test vectors unit sim signoff-bench clean
+.PHONY: all ci model-test vectors unit sim signoff-bench signoff signoff-levels handoff clean
 
-all: sim
+all: handoff
 
 # reference model and vectors
 model-test:
@@ -75,16 +75,51 @@ CI_THREADS ?= 8
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit THREADS=$(CI_THREADS)
-	signoff run signoff/degu_chn.toml --only lock,design,bench,mutants
-	$(MAKE) flow-chn_part-place flow-degu_chn-synth
+	signoff run signoff/degu_chn.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) flow-chn_part-place flow-degu_chn-synth FLOW_PART_VIEWS=placed
 	$(MAKE) flow-check-chn_part flow-check-cases
 	signoff run signoff/chn_part.toml --early build/chn_part/placed.odb
 	signoff run signoff/degu_chn.toml --early build/degu_chn/synth.v
 	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
 	@echo "ci: 8 passed, 0 failed"
 
+# hand-off views of both levels: GDS, abstract LEF and Liberty per corner, netlist, parasitics and
+# constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVEL_FILES = final.gds final.v final.spef final.sdc
+handoff: flow-chn_part-final flow-chn_part-abstract flow-degu_chn-final flow-degu_chn-abstract
+	@for level in chn_part degu_chn; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for file in $(HANDOFF_LEVEL_FILES); do cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#final.}; done; \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -1 $(HANDOFF)/*
+
+# Sign-off: both levels to GDS, the sign-off command on each, then the project's own checks. Every
+# step runs, however an earlier one ended, and the last line counts the steps that failed. A level
+# whose misses all stand in signoff/pending ends SIGNOFF OPEN, which counts as passed here.
+SIGNOFF_STEPS = signoff-chn_part signoff-degu_chn checks-xcheck checks-slvt checks-slvt-degu_chn \
+  checks-scan checks-scan-degu_chn checks-flat checks-clocks checks-gray checks-power checks-bad
+signoff: handoff
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step CHECKS_PART_DB=$(BUILD)/chn_part/final.odb \
+	    CHECKS_TOP_DB=$(BUILD)/degu_chn/final.odb || { echo "== $$step failed"; failed=$$((failed+1)); }; \
+	done; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: signoff-chn_part signoff-degu_chn
+signoff-chn_part:
+	signoff run signoff/chn_part.toml --out $(BUILD)/signoff/chn_part
+
+signoff-degu_chn:
+	signoff run signoff/degu_chn.toml --out $(BUILD)/signoff/degu_chn
+
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
 
 -include flow/flow.mk
 -include checks/checks.mk
+-include checks/flat.mk
+-include checks/power.mk

@@ -51,4 +51,14 @@ MACRO_HALO = 2
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# clock tree
+# The hook estimates clock wires on M5, since the platform's clock wire estimate is about 2.7
+# times M5's resistance, and the tree is built of BUFx12 alone.
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# global and detailed route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

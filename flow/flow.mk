@@ -55,6 +55,67 @@ FLOW_HOOKS = flow/scripts/scan_swap.tcl flow/scripts/global_place_post.tcl flow/
 .PHONY: FORCE
 FORCE:
 
+# Back end of a level: clock tree, then global routing, which is where a run is judged (overflow
+# and slack there decide whether detailed routing is worth its time), detailed routing, fill, the
+# final report and GDS. The final netlist, parasitics and constraints are kept beside the database.
+# $(call flow_back_end,LEVEL,ORFS_COMMAND,RESULTS,SDC_FILES)
+define flow_back_end
+.PHONY: flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final
+flow-$(1)-cts: build/$(1)/cts.odb
+flow-$(1)-grt: build/$(1)/grt.odb
+flow-$(1)-route: build/$(1)/route.odb
+flow-$(1)-final: build/$(1)/final.odb
+
+build/$(1)/cts.sum: build/$(1)/placed.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_CTS_VARS),build/$(1)/placed.odb $(4) \
+	  flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl)
+
+build/$(1)/cts.odb: build/$(1)/cts.sum
+	$$(call flow_timed,$(1) cts,$(2) clean_cts >/dev/null && $(2) do-cts)
+	cp $(3)/4_cts.odb $$@
+
+build/$(1)/grt.sum: build/$(1)/cts.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_GRT_VARS),build/$(1)/cts.odb)
+
+build/$(1)/grt.odb: build/$(1)/grt.sum
+	$$(call flow_timed,$(1) grt,$(2) clean_route >/dev/null && $(2) do-grt)
+	cp $(3)/5_1_grt.odb $$@
+
+build/$(1)/route.sum: build/$(1)/grt.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_ROUTE_VARS),build/$(1)/grt.odb)
+
+build/$(1)/route.odb: build/$(1)/route.sum
+	$$(call flow_timed,$(1) route,$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(3)/5_route.odb $$@
+
+build/$(1)/final.sum: build/$(1)/route.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_FINAL_VARS),build/$(1)/route.odb)
+
+build/$(1)/final.odb: build/$(1)/final.sum
+	$$(call flow_timed,$(1) final,$(2) clean_finish >/dev/null && $(2) do-finish && $(2) do-gds)
+	cp $(3)/6_final.gds build/$(1)/final.gds
+	cp $(3)/6_final.v build/$(1)/final.v
+	cp $(3)/6_final.spef build/$(1)/final.spef
+	cp $(3)/6_final.sdc build/$(1)/final.sdc
+	cp $(3)/6_final.odb $$@
+
+build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/final.odb
+endef
+
+# $(call flow_abstract,LEVEL,DATABASE,SPEF): one timing view per corner, each in a session of
+# its own, and the abstract LEF, from the libraries that build/LEVEL/abstract.sum.vars lists
+define flow_abstract
+	@mkdir -p build/$(1)/abstract
+	$(call flow_timed,$(1) abstract,\
+	  for corner in slow fast typical; do \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(2) ABSTRACT_SPEF=$(3) ABSTRACT_DIR=build/$(1)/abstract \
+	    ABSTRACT_SDC=constraints/$(1)/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    ABSTRACT_LIBS="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" build/$(1)/abstract.sum.vars)" \
+	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/abstract.tcl \
+	      >build/$(1)/abstract/$$corner.log 2>&1 || exit 1; \
+	  done)
+endef
+
 # chn_part
 FLOW_PART = build/chn_part
 FLOW_PART_RESULTS = $(FLOW_PART)/results/asap7/chn_part/base
@@ -62,15 +123,10 @@ FLOW_PART_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/chn_part/config.mk WORK_HOME=$(
 FLOW_PART_SDC = $(wildcard constraints/chn_part/*.sdc) flow/chn_part/flow.sdc
 
 .PHONY: flow-chn_part-synth flow-chn_part-floorplan flow-chn_part-place flow-chn_part-abstract
-.PHONY: flow-chn_part-cts flow-chn_part-grt flow-chn_part-route flow-chn_part-final
 flow-chn_part-synth: $(FLOW_PART)/synth.odb
 flow-chn_part-floorplan: $(FLOW_PART)/floorplan.odb
 flow-chn_part-place: $(FLOW_PART)/placed.odb
 flow-chn_part-abstract: $(FLOW_PART)/abstract/chn_part.lef
-flow-chn_part-cts: $(FLOW_PART)/cts.odb
-flow-chn_part-grt: $(FLOW_PART)/grt.odb
-flow-chn_part-route: $(FLOW_PART)/route.odb
-flow-chn_part-final: $(FLOW_PART)/final.odb $(FLOW_PART)/final.gds
 
 $(FLOW_PART)/sources.sum: FORCE
 	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_SYNTH_VARS),$(DEGU_RTL))
@@ -111,41 +167,7 @@ $(FLOW_PART)/placed.odb: $(FLOW_PART)/place.sum
 	$(call flow_timed,chn_part place,$(FLOW_PART_ORFS) clean_place >/dev/null && $(FLOW_PART_ORFS) do-place)
 	cp $(FLOW_PART_RESULTS)/3_place.odb $@
 
-# Clock tree, then global routing, which is where a run is judged: overflow and slack there
-# decide whether detailed routing is worth its time.
-$(FLOW_PART)/cts.sum: $(FLOW_PART)/placed.odb FORCE
-	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_CTS_VARS),$(FLOW_PART)/placed.odb $(FLOW_PART_SDC) \
-	  flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl)
-
-$(FLOW_PART)/cts.odb: $(FLOW_PART)/cts.sum
-	$(call flow_timed,chn_part cts,$(FLOW_PART_ORFS) clean_cts >/dev/null && $(FLOW_PART_ORFS) do-cts)
-	cp $(FLOW_PART_RESULTS)/4_cts.odb $@
-
-$(FLOW_PART)/grt.sum: $(FLOW_PART)/cts.odb FORCE
-	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_GRT_VARS),$(FLOW_PART)/cts.odb)
-
-$(FLOW_PART)/grt.odb: $(FLOW_PART)/grt.sum
-	$(call flow_timed,chn_part grt,$(FLOW_PART_ORFS) clean_route >/dev/null && $(FLOW_PART_ORFS) do-grt)
-	cp $(FLOW_PART_RESULTS)/5_1_grt.odb $@
-
-$(FLOW_PART)/route.sum: $(FLOW_PART)/grt.odb FORCE
-	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_ROUTE_VARS),$(FLOW_PART)/grt.odb)
-
-$(FLOW_PART)/route.odb: $(FLOW_PART)/route.sum
-	$(call flow_timed,chn_part route,$(FLOW_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	cp $(FLOW_PART_RESULTS)/5_route.odb $@
-
-# fill, final report and GDS
-$(FLOW_PART)/final.sum: $(FLOW_PART)/route.odb FORCE
-	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_FINAL_VARS),$(FLOW_PART)/route.odb)
-
-$(FLOW_PART)/final.odb: $(FLOW_PART)/final.sum
-	$(call flow_timed,chn_part final,$(FLOW_PART_ORFS) clean_finish >/dev/null && \
-	  $(FLOW_PART_ORFS) do-finish && $(FLOW_PART_ORFS) do-gds)
-	cp $(FLOW_PART_RESULTS)/6_final.gds $(FLOW_PART)/final.gds
-	cp $(FLOW_PART_RESULTS)/6_final.odb $@
-
-$(FLOW_PART)/final.gds: $(FLOW_PART)/final.odb
+$(eval $(call flow_back_end,chn_part,$(FLOW_PART_ORFS),$(FLOW_PART_RESULTS),$(FLOW_PART_SDC)))
 
 # worst setup paths of the placed partition at the slow corner
 .PHONY: flow-chn_part-paths
@@ -156,20 +178,20 @@ flow-chn_part-paths: $(FLOW_PART)/placed.odb
 	@sed -n '/^tns/,$$p' $(FLOW_PART)/paths.log
 
 # The top reads the partition through an abstract LEF and one timing view per corner, each
-# corner written in a session of its own.
-$(FLOW_PART)/abstract.sum: $(FLOW_PART)/placed.odb FORCE
-	$(call flow_sum,$@,$(FLOW_PART_ORFS),SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,$(FLOW_PART)/placed.odb \
-	  $(FLOW_PART_SDC) flow/scripts/abstract.tcl)
+# corner written in a session of its own. The views come from the routed partition with its
+# extracted parasitics and built clock tree, so that the top's tree balances against the real
+# insertion delay. FLOW_PART_VIEWS = placed writes them from the placed partition with estimated
+# parasitics and ideal clocks instead, which is enough to synthesize and place the top.
+FLOW_PART_VIEWS ?= final
+FLOW_PART_VIEW_DB = $(FLOW_PART)/$(FLOW_PART_VIEWS).odb
+FLOW_PART_VIEW_SPEF = $(if $(filter final,$(FLOW_PART_VIEWS)),$(FLOW_PART)/final.spef)
+
+$(FLOW_PART)/abstract.sum: $(FLOW_PART_VIEW_DB) FORCE
+	$(call flow_sum,$@,$(FLOW_PART_ORFS),SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,$(FLOW_PART_VIEW_DB) \
+	  $(FLOW_PART_VIEW_SPEF) $(FLOW_PART_SDC) flow/scripts/abstract.tcl)
 
 $(FLOW_PART)/abstract/chn_part.lef: $(FLOW_PART)/abstract.sum
-	@mkdir -p $(@D)
-	$(call flow_timed,chn_part abstract,\
-	  for corner in slow fast typical; do \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(FLOW_PART)/placed.odb ABSTRACT_DIR=$(@D) \
-	    ABSTRACT_SDC=constraints/chn_part/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    ABSTRACT_LIBS="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" $(FLOW_PART)/abstract.sum.vars)" \
-	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/abstract.tcl >$(@D)/$$corner.log 2>&1 || exit 1; \
-	  done)
+	$(call flow_abstract,chn_part,$(FLOW_PART_VIEW_DB),$(FLOW_PART_VIEW_SPEF))
 
 # degu_chn
 FLOW_TOP = build/degu_chn
@@ -223,6 +245,19 @@ $(FLOW_TOP)/place.sum: $(FLOW_TOP)/floorplan.odb FORCE
 $(FLOW_TOP)/placed.odb: $(FLOW_TOP)/place.sum
 	$(call flow_timed,degu_chn place,$(FLOW_TOP_ORFS) clean_place >/dev/null && $(FLOW_TOP_ORFS) do-place)
 	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
+
+$(eval $(call flow_back_end,degu_chn,$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULTS),$(FLOW_TOP_SDC)))
+
+# top views for integration, from the routed top
+.PHONY: flow-degu_chn-abstract
+flow-degu_chn-abstract: $(FLOW_TOP)/abstract/degu_chn.lef
+
+$(FLOW_TOP)/abstract.sum: $(FLOW_TOP)/final.odb FORCE
+	$(call flow_sum,$@,$(FLOW_TOP_ORFS),SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,$(FLOW_TOP)/final.odb \
+	  $(FLOW_TOP)/final.spef $(FLOW_TOP_SDC) flow/scripts/abstract.tcl)
+
+$(FLOW_TOP)/abstract/degu_chn.lef: $(FLOW_TOP)/abstract.sum
+	$(call flow_abstract,degu_chn,$(FLOW_TOP)/final.odb,$(FLOW_TOP)/final.spef)
 
 # checks of the placed levels, and of each bad input, which must fail
 FLOW_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -63,3 +63,30 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buf.write_gray"]
+reason = "write pointer of the elastic buffer, lane to core, as a Gray code; both pointers are only ever cleared together, so it moves by one bit at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.realign_ack", "u_lane_rx.state[1]", "u_lane_rx.u_block_lock.locked"]
+reason = "lane status levels into the core domain: realign acknowledge of the four-phase handshake, lane fault and block lock, each held for many lane words"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["realign_req_q"]
+reason = "realign request of the four-phase handshake, core to lane, held until the lane side acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buf.g_entry[*].stored"]
+reason = "elastic buffer entries, written on lane_clk and read on core_clk only once the synchronized write pointer shows them filled, at least one lane word after the write"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "lane_rst_n"]
+reason = "partition resets from the top, asserted asynchronously and released through a synchronizer in each domain"

@@ -96,3 +96,33 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings of the top; each partition's own are judged at its level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_req", "u_core_regs.ack", "u_core_regs.in_reset"]
+reason = "register port handshake between hclk and core_clk: request, acknowledge and the core domain's reset state, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.core_addr", "u_ahb_regs.core_write", "u_ahb_regs.core_wdata"]
+reason = "register request words, held on hclk from before the request is raised until it is acknowledged, and taken on core_clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata", "u_core_regs.err"]
+reason = "register response words, held on core_clk from before the acknowledge is raised until the next request, and taken on hclk once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.lane_rst_n"]
+reason = "raw resets into each partition, which asserts them asynchronously and releases them through a synchronizer in each of its domains; that structure is judged at the partition's level"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.*"]
+reason = "core reset from outside, asserted asynchronously and released through the top's synchronizer"

@@ -36,13 +36,3 @@ export PRE_GLOBAL_PLACE_TCL = flow/scripts/chn_part_channels.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 export SCAN_CHAINS = {lane_clk 0 scan_out[0]} {core_clk 1 scan_out[1]} {core_clk 2 scan_out[2]} {core_clk 3 scan_out[3]}
-
-# clock tree
-# The hook estimates clock wires on M5, since the platform's clock wire estimate is about 2.7
-# times M5's resistance, and the tree is built of BUFx12 alone.
-export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-
-# global and detailed route
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

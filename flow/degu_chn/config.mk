@@ -20,6 +20,7 @@ export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(PART_VIEWS)/chn_part_slow.lib \
   $(filter-out $(TOP_MACRO_LIBS),$(PARTITION_MACRO_LIBS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PART_VIEWS)/chn_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PART_VIEWS)/chn_part_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PART_VIEWS)/chn_part_typical.lib
 
 # floorplan: a lane strip, the partition column, a channel and the east column across, the four
 # partitions and three channels up, with a margin at the south and north edges
@@ -50,3 +51,6 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 export SCAN_CHAINS = {lane0_clk 0 u_part0/scan_in[0]} {lane1_clk 4 u_part1/scan_in[0]} \
   {lane2_clk 8 u_part2/scan_in[0]} {lane3_clk 12 u_part3/scan_in[0]} {core_clk 16 scan_out[16]} \
   {core_clk 17 scan_out[17]} {hclk 18 scan_out[18]}
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre.tcl

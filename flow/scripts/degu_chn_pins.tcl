@@ -10,9 +10,11 @@ proc port_names {patterns} {
   return $names
 }
 
-# Spreads the pins evenly from low to high (um) along an edge, one track apart at least.
+# Spreads the pins evenly from low to high (um) along an edge, one track apart at least. Each pin
+# is a stub along its track, inside the die and touching its edge.
 proc place_edge {edge names low high} {
   global width height
+  set length 0.2
   if {$edge in {west east}} {
     set layer M4
     set pitch 0.048
@@ -28,10 +30,10 @@ proc place_edge {edge names low high} {
     set track [expr {max($track + 1, round(($low - $offset) / $pitch))}]
     set along [expr {$offset + $track * $pitch}]
     switch $edge {
-      west { set location [list 0 $along]; set size {0.024 0.2} }
-      east { set location [list $width $along]; set size {0.024 0.2} }
-      south { set location [list $along 0]; set size {0.2 0.024} }
-      north { set location [list $along $height]; set size {0.2 0.024} }
+      west { set location [list [expr {$length / 2}] $along]; set size [list $length 0.024] }
+      east { set location [list [expr {$width - $length / 2}] $along]; set size [list $length 0.024] }
+      south { set location [list $along [expr {$length / 2}]]; set size [list 0.024 $length] }
+      north { set location [list $along [expr {$height - $length / 2}]]; set size [list 0.024 $length] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set low [expr {$low + $step}]
