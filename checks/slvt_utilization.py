@@ -51,7 +51,8 @@ def main():
         if master.getType() == "BLOCK":
             macro_area += area
             continue
-        if not name.startswith("FILLER"):
+        # Filler and decap fill take no part in utilization.
+        if not (name.startswith(("FILLER", "DECAP")) or master.getType() == "CORE_SPACER"):
             cell_area += area
         if PHYSICAL_ONLY.match(name) or master.getType().startswith(PHYSICAL_TYPES):
             continue

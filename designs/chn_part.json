@@ -81,7 +81,13 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=deskew",
+      "+test=reset_open",
+      "+test=lane_errors",
+      "+test=window",
+      "+test=coef",
+      "+test=drift"
     ]
   },
   "spec": "doc/plan.rst",
