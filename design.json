@@ -127,7 +127,8 @@
       "+test=coef",
       "+test=ahb",
       "+test=capture",
-      "+test=drift"
+      "+test=drift",
+      "+test=eq_saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,8 @@
       "+test=lane_errors",
       "+test=window",
       "+test=coef",
-      "+test=drift"
+      "+test=drift",
+      "+test=eq_saturation"
     ]
   },
   "spec": "doc/plan.rst",

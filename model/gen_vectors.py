@@ -24,6 +24,11 @@ EQ_SEED = 0xE0C0
 FIR_PEAK = {"a": 32000, "b": 30000}
 EQ_LIMIT = 3000
 
+# saturation pair: a flat prototype for FFT bins near full scale, and full-scale equalizer taps
+FLAT_TAP = 30000
+EQ_FULL = 32767
+PAIRS = (("a", "a"), ("a", "b"), ("b", "a"), ("b", "b"), ("c", "c"))
+
 SQUARE_HIGH = 2047
 SQUARE_LOW = -2048
 MOST_NEGATIVE = -2048
@@ -118,6 +123,33 @@ def eq_set(bank, partition):
             if value:
                 fields.append(value)
         words.append(model.eq_coef_word(*fields))
+    return words
+
+
+def flat_set(taps):
+    return model.prototype_to_words([FLAT_TAP] * (64 * taps), taps)
+
+
+def saturating_eq_set(bins, partition):
+    """Full-scale taps whose signs drive each channel's I output towards one rail.
+
+    For channel k we take the frame in which y[k] can get furthest towards its rail, -2^15 where
+    k + partition is even and 2^15 - 1 where it is odd, and choose the four signs so that every
+    product term pushes the same way.
+    """
+    re, im = (np.asarray(part, dtype=np.int64) for part in bins)
+    words = []
+    for k in range(64):
+        before = (k - 1) % 64
+        after = (k + 1) % 64
+        rail = -1 if (k + partition) % 2 == 0 else 1
+        weight = np.abs(re[:, before]) + np.abs(im[:, before]) + np.abs(re[:, after]) + np.abs(im[:, after])
+        reach = rail * re[:, k] * (1 << 15) + EQ_FULL * weight
+        frame = int(np.argmax(reach))
+        signs = [1 if value >= 0 else -1 for value in
+                 (re[frame, before], im[frame, before], re[frame, after], im[frame, after])]
+        words.append(model.eq_coef_word(-rail * signs[0] * EQ_FULL, rail * signs[1] * EQ_FULL,
+                                        -rail * signs[2] * EQ_FULL, rail * signs[3] * EQ_FULL))
     return words
 
 
@@ -289,23 +321,32 @@ def generate():
             raise SystemExit("lane word round trip failed")
         files[f"lane_words_p{partition}.hex"] = hex_text(words, 16)
 
+    # saturation pair: equalizer set c is derived from the bins of FIR set c
+    fir["c"] = flat_set(taps)
+    files["fir_coef_c.hex"] = hex_text(fir["c"], 16)
+    for partition in range(PARTITIONS):
+        bins = model.channelize_periodic(streams[partition], fir["c"], eq["a", partition], taps)["bins"]
+        eq["c", partition] = saturating_eq_set(bins, partition)
+        files[f"eq_coef_c_p{partition}.hex"] = hex_text(eq["c", partition], 16)
+
     summary = {}
-    for fir_name in "ab":
-        for eq_name in "ab":
-            stats = {}
-            outputs = []
-            peaks = {"fir": 0, "fft": 0, "eq": 0}
-            for partition in range(PARTITIONS):
-                result = model.channelize_periodic(
-                    streams[partition], fir[fir_name], eq[eq_name, partition], taps, stats
-                )
-                for stage in peaks:
-                    peaks[stage] = max(peaks[stage], *(int(np.abs(part).max()) for part in result[stage]))
-                words = model.out_words(*result["eq"])
-                outputs.append(words)
-                files[f"expect_f{fir_name}_e{eq_name}_p{partition}.hex"] = hex_text(words.reshape(-1), 8)
-            check_distinct(outputs, f"FIR {fir_name}, equalizer {eq_name}")
-            summary[fir_name, eq_name] = (peaks, stats)
+    for fir_name, eq_name in PAIRS:
+        stats = {}
+        outputs = []
+        peaks = {"fir": 0, "fft": 0, "eq": 0}
+        for partition in range(PARTITIONS):
+            result = model.channelize_periodic(
+                streams[partition], fir[fir_name], eq[eq_name, partition], taps, stats
+            )
+            for stage in peaks:
+                peaks[stage] = max(peaks[stage], *(int(np.abs(part).max()) for part in result[stage]))
+            if (fir_name, eq_name) == ("c", "c") and not (np.asarray(result["eq"][0]) == -(1 << 15)).any():
+                raise SystemExit(f"partition {partition}: equalizer set c never reaches -2^15")
+            words = model.out_words(*result["eq"])
+            outputs.append(words)
+            files[f"expect_f{fir_name}_e{eq_name}_p{partition}.hex"] = hex_text(words.reshape(-1), 8)
+        check_distinct(outputs, f"FIR {fir_name}, equalizer {eq_name}")
+        summary[fir_name, eq_name] = (peaks, stats)
 
     files["vectors.txt"] = summary_text(taps, summary, edges)
     return files
@@ -346,6 +387,10 @@ def summary_text(taps, summary, edges):
         f"{FIR_PEAK['a']} (a) and {FIR_PEAK['b']} (b).",
         "Branch k holds tap t = h[k + 64 (TAPS - 1 - t)].",
         f"Equalizer sets: every coefficient uniform in [-{EQ_LIMIT}, {EQ_LIMIT}], never zero.",
+        "",
+        f"Saturation pair: FIR set c has every tap {FLAT_TAP}. Equalizer set c has every coefficient",
+        f"at +-{EQ_FULL}, signed from the bins of FIR set c so that the I output of channel k",
+        "is driven towards -2^15 where k + p is even and 2^15 - 1 where it is odd.",
         "",
         "Expected output of frame m uses the FIR history of frames m-1 .. m-TAPS+1 modulo F.",
         "",

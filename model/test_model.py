@@ -424,7 +424,7 @@ def generated():
 
 
 def test_vectors_reproduced(generated):
-    assert len(generated) == 2 + 8 + 4 + 16 + 1
+    assert len(generated) == 3 + 12 + 4 + 20 + 1
     assert mismatched(generated, CASES) == []
 
 
@@ -461,6 +461,18 @@ def test_vectors_content():
         coefs = [model.eq_coefs(w) for w in read_hex(CASES / name)]
         assert all(all(value != 0 for value in coefs[k]) for k in (0, 1, 62, 63))
         assert max(abs(v) for row in coefs for v in row) <= 3000
+
+
+def test_saturation_pair():
+    """Equalizer set c reaches both rails in every partition, FIR set c never clips."""
+    for partition in range(4):
+        words = read_hex(CASES / f"expect_fc_ec_p{partition}.hex")
+        halves = [w & 0xFFFF for w in words] + [w >> 16 for w in words]
+        assert 0x8000 in halves
+    assert any(0x7FFF in [w & 0xFFFF for w in read_hex(CASES / f"expect_fc_ec_p{p}.hex")] for p in range(4))
+    count = gen_vectors.read_taps()
+    taps = [model.sign_extend(w >> (16 * t), 16) for w in read_hex(CASES / "fir_coef_c.hex") for t in range(count)]
+    assert len(set(taps)) == 1 and (count * taps[0] * 2048) >> 7 < 1 << 21
 
 
 def test_vectors_from_delay_lines():

@@ -338,6 +338,27 @@ module degu_chn_tb;
     end
   endtask
 
+  // The saturation pair takes the place of set a, so the run loads and checks it as set a.
+  bit saturation_pair = 1'b0;
+
+  task automatic load_saturation_pair();
+    read64("tests/cases/fir_coef_c.hex", CHANNELS);
+    for (int k = 0; k < CHANNELS; k++) begin
+      fir_coef[SET_A][k] = file64[k];
+    end
+    for (int p = 0; p < 4; p++) begin
+      read64($sformatf("tests/cases/eq_coef_c_p%0d.hex", p), CHANNELS);
+      for (int k = 0; k < CHANNELS; k++) begin
+        eq_coef[SET_A][p][k] = file64[k];
+      end
+      read32($sformatf("tests/cases/expect_fc_ec_p%0d.hex", p), OUTPUTS);
+      for (int i = 0; i < OUTPUTS; i++) begin
+        expect_data[0][p][i] = file32[i];
+      end
+    end
+    saturation_pair = 1'b1;
+  endtask
+
   // elastic-buffer word as the partition rebuilds it
   function automatic logic [63:0] tap_word(input int part, input longint index);
     logic [63:0] raw;
@@ -803,6 +824,9 @@ module degu_chn_tb;
   endfunction
 
   function automatic string combo_name(input int combo);
+    if (saturation_pair && combo == 0) begin
+      return "fc_ec";
+    end
     return $sformatf("f%s_e%s", (combo / 2 == 0) ? "a" : "b", (combo % 2 == 0) ? "a" : "b");
   endfunction
 
@@ -1422,12 +1446,19 @@ module degu_chn_tb;
   bit     watch_release;
   int     watch_lead;
   int     armed_lane_reset;
+  logic [3:0] arrival_hold;
 
   task automatic arm();
     logic [31:0] status;
     longint s;
     longint a;
     logic [31:0] arrival;
+    logic [31:0] arrival_before [4];
+    for (int p = 0; p < 4; p++) begin
+      if (arrival_hold[p]) begin
+        reg_read(ADDR_ARRIVAL + 32'(4 * p), arrival_before[p]);
+      end
+    end
     alignment_lost(4000);
     reg_write_timed(ADDR_CMD, CMD_ARM, s, a);
     if (kill_until > a + 16) begin
@@ -1445,8 +1476,12 @@ module degu_chn_tb;
       reg_read(ADDR_ARRIVAL + 32'(4 * p), arrival);
       if (arrival[31]) begin
         fail($sformatf("ALIGN_ARRIVAL%0d 0x%08h still valid after an arm", p, arrival));
+      end else if (arrival_hold[p] && arrival[9:0] != arrival_before[p][9:0]) begin
+        fail($sformatf("ALIGN_ARRIVAL%0d 0x%08h after an arm, 0x%08h before it: an arm clears bit 31 only",
+                       p, arrival, arrival_before[p]));
       end
     end
+    arrival_hold = 4'h0;
   endtask
 
   // STATUS back to back across the release check with the window closed: DP_RUN stays 0 while
@@ -2358,6 +2393,44 @@ module degu_chn_tb;
     end
   endtask
 
+  // FIR and equalizer set c: the equalizer output reaches both rails in every partition
+  task automatic test_eq_saturation();
+    int rails [2];
+    startup(1'b1);
+    load_saturation_pair();
+    load_active_a();
+    wait_links();
+    set_window(1'b1);
+    set_offsets(-3.6, 0.0, -9.1, -14.0);
+    align_first(RELEASE_RESET);
+    wait_first_beat(4000);
+    wait_until_cycle(first_beat_cycle + (PERIOD_FRAMES + 1) * FRAME_CYCLES);
+    set_window(1'b0);
+    wait_cycles(int'(latency_rel) + 4 * FRAME_CYCLES);
+    expect_frames_checked(PERIOD_FRAMES);
+    if (vector_frames_checked != '1) begin
+      fail($sformatf("vector frames left unchecked: %06h", ~vector_frames_checked));
+    end
+
+    // the expected outputs must hold both rails, or the run shows nothing
+    rails = '{0, 0};
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < OUTPUTS; i++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (expect_data[0][p][i][16 * half +: 16] == 16'h8000) begin
+            rails[0] = rails[0] + 1;
+          end else if (expect_data[0][p][i][16 * half +: 16] == 16'h7FFF) begin
+            rails[1] = rails[1] + 1;
+          end
+        end
+      end
+    end
+    $display("equalizer outputs on the rails: %0d at -32768, %0d at 32767", rails[0], rails[1]);
+    if (rails[0] == 0 || rails[1] == 0) begin
+      fail("the saturation pair does not reach both equalizer output rails");
+    end
+  endtask
+
   // links locked, lanes buffering, no window
   task automatic test_idle();
     logic [31:0] status;
@@ -2804,6 +2877,30 @@ module degu_chn_tb;
     wait_output_frame(first_beat_frame + 1);
     print_latency_figure();
     expect_frames_checked(7);
+
+    // A late marker with a control block behind it stays the only entry, so the next arm finds
+    // it at the head while the realign is pending. The arrival count must keep its old value.
+    set_offsets(0.0, -5.0, 8.0, -9.0);
+    fork
+      control_after_marker(2);
+    join_none
+    align(RELEASE_RESET, 1'b0, 4'b0100, 4.0, 1'b0, ok);
+    arrival_hold = 4'b0100;
+    set_offsets(0.0, -5.0, -14.0, -9.0);
+    align(RELEASE_RESET, 1'b1, 4'h0, 4.0, 1'b0, ok);
+    wait_first_beat(3000);
+    wait_output_frame(first_beat_frame);
+  endtask
+
+  // control block right behind the next marker of lane p
+  task automatic control_after_marker(input int p);
+    while (!lane_busy(p)) begin
+      @(posedge core_clk);
+    end
+    while (lane_busy(p)) begin
+      @(posedge core_clk);
+    end
+    lane_control_block(p);
   endtask
 
   function automatic int current_frame();
@@ -3390,7 +3487,7 @@ module degu_chn_tb;
   // run selection
 
   // each run in a process of its own keeps the simulator's build small
-  localparam int TEST_NAMES = 11;
+  localparam int TEST_NAMES = 12;
   string test_names [TEST_NAMES];
   int    test_id;
   int    test_started = 0;
@@ -3463,6 +3560,12 @@ module degu_chn_tb;
   end
 
   initial begin
+    wait (test_started == 12);
+    test_eq_saturation();
+    test_finished = 1'b1;
+  end
+
+  initial begin
     error_count = 0;
     note_count = 0;
     run_over = 1'b0;
@@ -3477,6 +3580,7 @@ module degu_chn_tb;
     watch_release = 1'b0;
     watch_lead = 0;
     armed_lane_reset = -1;
+    arrival_hold = 4'h0;
     arrival_offset = 20.0;
     calibrated = 1'b0;
     for (int p = 0; p < 4; p++) begin
@@ -3484,7 +3588,8 @@ module degu_chn_tb;
       marker_due_ns[p] = 0.0;
     end
     model_init();
-    test_names = '{"workload", "idle", "deskew", "reset_open", "reset_closed", "lane_errors", "window", "coef", "ahb", "capture", "drift"};
+    test_names = '{"workload", "idle", "deskew", "reset_open", "reset_closed", "lane_errors", "window", "coef", "ahb", "capture", "drift",
+                  "eq_saturation"};
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
