@@ -100,11 +100,12 @@ handoff: flow-chn_part-final flow-chn_part-abstract flow-degu_chn-final flow-deg
 # step runs, however an earlier one ended, and the last line counts the steps that failed. A level
 # whose misses all stand in signoff/pending ends SIGNOFF OPEN, which counts as passed here.
 SIGNOFF_STEPS = signoff-chn_part signoff-degu_chn checks-xcheck checks-slvt checks-slvt-degu_chn \
-  checks-scan checks-scan-degu_chn checks-flat checks-clocks checks-gray checks-power checks-bad
+  checks-scan checks-scan-degu_chn checks-flat checks-clocks checks-gray checks-power checks-bad \
+  checks-flat-bad checks-power-bad
 signoff: handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step CHECKS_PART_DB=$(BUILD)/chn_part/final.odb \
+	  $(MAKE) -k --no-print-directory $$step CHECKS_PART_DB=$(BUILD)/chn_part/final.odb \
 	    CHECKS_TOP_DB=$(BUILD)/degu_chn/final.odb || { echo "== $$step failed"; failed=$$((failed+1)); }; \
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
