@@ -11,8 +11,9 @@ Clocks and pins
 ---------------
 
 * ``core_clk`` is 1.125 GHz from the chip PLL. Inside the block the clock trees are planned to
-  reach every register within 595 ps of the pin. They have not been built yet, so the block's
-  timing views will give the real insertion.
+  reach every register within 595 ps of the pin. The first routed build reaches the top's
+  registers at up to 675 ps and the partitions' at up to 646 ps at the slow corner (run r09), so
+  the block's timing views give the insertion to plan the chip's tree against.
 * ``lane0_clk`` to ``lane3_clk`` are the PHYs' recovered word clocks. Each must be exactly one
   quarter of the core frequency, which holds when the far-end transmitters are locked to the
   core PLL's reference. The phase may be anything and may wander, but after alignment each
@@ -117,3 +118,13 @@ line up with the other lanes. A far end that sends a marker after every referenc
 running lane fail on the next marker. With a periodic reference the chip must therefore make the
 far ends send their markers only after the strobe that follows an arm. The latest marker must also
 be seen before the count reaches 1017, about 0.9 us after the strobe, for R to stay within 1022.
+
+Views
+-----
+
+``make`` builds both levels to GDS and collects the hand-off views in build/handoff/, one folder a
+level: the GDS, the abstract LEF, Liberty timing models for the slow, fast and typical corners
+(each written in a session of its own, from constraints without a driving cell), the final
+netlist, its parasitics and the constraints of both modes. The top's GDS contains the four
+partition copies. The block is not signed off yet; the open items stand in signoff/pending.
+

@@ -1249,18 +1249,18 @@ Sizes and margins
    * - macros
      - 23 (5 per partition, 3 in the top)
    * - core insertion
-     - about 520 ps estimated against 595 ps, no clock tree built yet
+     - about 520 ps estimated against 595 ps (measured under Results)
    * - idle standard-cell power
-     - at most 15% of full load (estimated 5 to 10%, not analysed yet)
+     - at most 15% of full load (estimated 5 to 10%, measured under Results)
    * - static IR drop
-     - 2% top grid plus 1% partition, 3% in all, not analysed yet
+     - 2% top grid plus 1% partition, 3% in all (measured under Results)
 
 Results
 -------
 
-These are the figures measured so far. The flow has reached detailed placement at both levels.
-Clock trees, routing and sign-off of the layout have not been run yet, so every timing figure
-below is taken before the clock tree, at the slow corner with the flow's constraints.
+These are the figures of the first routed build of both levels (run records r08 and r09 in
+runs/). Timing figures are sign-off's, with extracted parasitics and 5% derates, unless the row
+names the project's own flat check.
 
 .. list-table::
    :header-rows: 1
@@ -1294,3 +1294,33 @@ below is taken before the clock tree, at the slow corner with the flow's constra
      - worst setup slack -36 ps, on a scan output port path, utilization 69% with the partitions
        counted as blocks
      - flow placement
+   * - partition, routed
+     - setup +29.9 ps at SS, hold -6.5 ps at FF on 3 endpoints, 57.9% utilization, SLVT 11.2%,
+       21.1 mW in the workload run, IR drop 1.16% (limit 1%)
+     - r08, sign-off of chn_part
+   * - top, routed
+     - setup -8.4 ps on one scan port path, hold -7.6 ps at the ``align_strobe`` input, 69.1%
+       utilization with the partitions, SLVT 11.6%
+     - r09, sign-off of degu_chn
+   * - core insertion and skew, flat
+     - insertion 674.5 ps to the top's registers and 621 to 646 ps into the partitions at SS
+       (limit 595 ps); skew 90.4 ps within a partition (limit 80), 144.0 ps across all core sinks
+       (limit 100)
+     - ``make checks-clocks``
+   * - lane and hclk insertion and skew, flat
+     - lanes 223 to 224 ps with 18.4 ps of skew, hclk 169.9 ps with 16.0 ps
+     - same
+   * - Gray pointer buses, flat
+     - bit-to-bit spread 6.8 ps at SS and 2.2 ps at FF, delay 120.4 ps and 60.9 ps
+     - ``make checks-gray``
+   * - idle standard-cell power
+     - 8.77% (10.219 mW idle against 116.463 mW at full load, SRAMs left out; limit 15%)
+     - ``make checks-power``, gate-level runs idle and workload on the final netlists
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The routed runs call for layout work
+only (hold, slew, clock skew and supply drop), and the bench changes since the first landing
+sharpen tests without touching the design. A later RTL change needs a reason from a report, the
+review table or a failing test, named in its commit.

@@ -58,7 +58,7 @@ FORCE:
 # Back end of a level: clock tree, then global routing, which is where a run is judged (overflow
 # and slack there decide whether detailed routing is worth its time), detailed routing, fill, the
 # final report and GDS. The final netlist, parasitics and constraints are kept beside the database.
-# $(call flow_back_end,LEVEL,ORFS_COMMAND,RESULTS,SDC_FILES)
+# $(call flow_back_end,LEVEL,ORFS_COMMAND,RESULTS,SDC_FILES,FINAL_INPUTS)
 define flow_back_end
 .PHONY: flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final
 flow-$(1)-cts: build/$(1)/cts.odb
@@ -89,7 +89,7 @@ build/$(1)/route.odb: build/$(1)/route.sum
 	cp $(3)/5_route.odb $$@
 
 build/$(1)/final.sum: build/$(1)/route.odb FORCE
-	$$(call flow_sum,$$@,$(2),$$(FLOW_FINAL_VARS),build/$(1)/route.odb)
+	$$(call flow_sum,$$@,$(2),$$(FLOW_FINAL_VARS),build/$(1)/route.odb $(5))
 
 build/$(1)/final.odb: build/$(1)/final.sum
 	$$(call flow_timed,$(1) final,$(2) clean_finish >/dev/null && $(2) do-finish && $(2) do-gds)
@@ -246,7 +246,7 @@ $(FLOW_TOP)/placed.odb: $(FLOW_TOP)/place.sum
 	$(call flow_timed,degu_chn place,$(FLOW_TOP_ORFS) clean_place >/dev/null && $(FLOW_TOP_ORFS) do-place)
 	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
 
-$(eval $(call flow_back_end,degu_chn,$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULTS),$(FLOW_TOP_SDC)))
+$(eval $(call flow_back_end,degu_chn,$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULTS),$(FLOW_TOP_SDC),$(FLOW_PART)/final.gds))
 
 # top views for integration, from the routed top
 .PHONY: flow-degu_chn-abstract

@@ -59,18 +59,25 @@ picoseconds. The flow's report counts 39 misses because it reads one SPEF for bo
 
 Causes and what comes next:
 
-* Hold and slew: an ECO stage on the routed database (``flow/scripts/route_eco.tcl``) sizes the
-  nine SRAM clock gates from ICGx1 to ICGx2 and repairs hold on extracted wires, then routes
-  incrementally. Its first pass on this database read -6.45 ps hold and +29.95 ps setup before the
-  edits, equal to sign-off's figures.
+* Hold and slew: an ECO on the routed database is to size the nine SRAM clock gates from ICGx1
+  to ICGx2 and repair hold on extracted wires, then route incrementally. A trial script loaded
+  this database in the flow's environment, extracted it and read -6.45 ps hold and +29.95 ps
+  setup, equal to sign-off's figures. It then sized the gates and added 102 hold buffers, but its
+  incremental detailed route reported some 315,000 violations in its first pass and was stopped,
+  so the ECO is not part of the build yet.
 * Port skew: the tree builder balances the gated branches against the free one coarsely, and
   the port registers sit on both. They need a common branch or delay cells on the early ones.
 * IR drop: the partition's supply enters only through its M6 pins, and the M5 straps over the
   south SRAM row are 0.12 um wide at a 5.4 um pitch. Wider M5 straps there are the fix.
 * Mutants: the partition's bench ran only the workload run. The survivors sit in the realign
   handshake, the block lock, the reset synchronizer, the equalizer's clipping and the frame keep
-  bit, which the lane error, reset, window, coefficient and drift runs exercise. Those runs are
-  now part of the partition's bench.
+  bit, which the lane error, reset, window, coefficient and drift runs exercise. Those runs, and
+  a new equalizer saturation run, are now part of the partition's bench.
+
+A second whole run on the same layout with that bench, and with the misses above listed in
+signoff/pending, ends ``SIGNOFF OPEN chn_part: 23 passed; open: ir, slack, clocks, electrical``.
+Mutants pass at 28 of 30 (20 of 20 in control), and gatesim passes all 16 items (8 runs on the
+synthesized and the final netlist).
 
 Not run here: flat timing, the insertion and skew targets, the Gray bus figures and the idle
 power ratio, which are the project's own scripts and need the routed top.

@@ -77,3 +77,33 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - not reached
      - 6,521 (58%)
      - r06_chn_part_port_pin_access.rst
+   * - r07
+     - degu_chn
+     - clock tree on placed partition views, stopped
+     - -13,280 after tree
+     - n/a
+     - -13,480
+     - not reached
+     - n/a
+     - n/a
+     - r07_degu_chn_tree_on_placed_views.rst
+   * - r08
+     - chn_part
+     - GDS, sign-off
+     - +29.9 (sign-off, SS)
+     - 0
+     - -6.5 (FF), 3,458 buffers
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 6,490 (58%)
+     - r08_chn_part_routed_signoff.rst
+   * - r09
+     - degu_chn
+     - GDS, sign-off
+     - -8.4 (sign-off, SS)
+     - -8.4
+     - -7.6 (FF), 922 buffers
+     - 0
+     - 4 router shorts at a partition edge, sign-off routing passes
+     - 49,901 (69%)
+     - r09_degu_chn_routed_signoff.rst

@@ -1,6 +1,7 @@
 name,figure,value
 chn_part,bench_align_latency_cycles,751
 chn_part,bench_channel_samples_per_kcycle,2000
+chn_part,bench_deskew_latency_cycles,752
 chn_part,bench_release_to_output_cycles,687
 chn_part,bench_steady_from_ns,11801
 chn_part,bench_steady_to_ns,14760
@@ -17,3 +18,24 @@ chn_part,setup_slack_ns,0.029946
 chn_part,synth_cells,32226
 chn_part,timed_endpoints,21328
 chn_part,wire_length_um,156256
+degu_chn,bench_align_latency_cycles,751
+degu_chn,bench_channel_samples_per_kcycle,2000
+degu_chn,bench_deskew_latency_cycles,752
+degu_chn,bench_idle_from_ns,1036
+degu_chn,bench_idle_to_ns,3703
+degu_chn,bench_release_to_output_cycles,687
+degu_chn,bench_steady_from_ns,11801
+degu_chn,bench_steady_to_ns,14760
+degu_chn,cell_area_um2,1154.08
+degu_chn,core_area_um2,72216.1
+degu_chn,die_area_um2,73442.2
+degu_chn,excepted_endpoints,976
+degu_chn,exceptions,16
+degu_chn,hold_slack_ns,-0.007573
+degu_chn,max_delays_ns,0.8
+degu_chn,period_ns,0.88889
+degu_chn,power_mw,91.9163
+degu_chn,setup_slack_ns,-0.008368
+degu_chn,synth_cells,6011
+degu_chn,timed_endpoints,9079
+degu_chn,wire_length_um,151317

@@ -126,3 +126,16 @@ modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_reset.*"]
 reason = "core reset from outside, asserted asynchronously and released through the top's synchronizer"
+
+# inputs and outputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
+  "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+  "hburst", "hprot", "htrans[0]"]
+reason = "the register port decodes haddr[15:0] alone, so the map repeats every 64 KiB; bursts are taken as single transfers, protection is ignored, and NONSEQ and SEQ are handled alike"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[6]"]
+reason = "TUSER carries a channel number k or 128 + k, so its bit 6 is always 0"

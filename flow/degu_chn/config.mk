@@ -54,3 +54,4 @@ export SCAN_CHAINS = {lane0_clk 0 u_part0/scan_in[0]} {lane1_clk 4 u_part1/scan_
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre.tcl
+export ADDITIONAL_GDS = build/chn_part/final.gds
