@@ -1320,7 +1320,7 @@ names the project's own flat check.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. The routed runs call for layout work
+The RTL is frozen from commit 034ec1d, which adds this section. The routed runs call for layout work
 only (hold, slew, clock skew and supply drop), and the bench changes since the first landing
 sharpen tests without touching the design. A later RTL change needs a reason from a report, the
 review table or a failing test, named in its commit.

@@ -31,7 +31,7 @@ the top's scan shift simulation stands in). The top's clock insertion delay and 
 their targets in the project's flat clock check, and flat timing shows the same port paths as
 sign-off. The table gives every figure.
 
-The RTL is frozen at the commit that declares it in this file (see RTL freeze below).
+The RTL is frozen at commit 034ec1d (see RTL freeze below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,7 +83,7 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
 
 ### RTL freeze
 
-The RTL is frozen at the commit that adds this section. The runs since then call for layout work
+The RTL is frozen at commit 034ec1d, which adds this section. The runs since then call for layout work
 only: their misses are hold, slew, clock skew and supply drop. Any later RTL change needs a reason
 from a report, the review table or a failing test, and the commit that makes it names that
 reason.
