@@ -92,3 +92,9 @@ Causes and what comes next:
   driver.
 
 The project's own checks on these views are in the README's table.
+
+A second whole run on the same layout, with the ``[[allow]]`` entries and the misses listed in
+signoff/pending, ends ``SIGNOFF OPEN degu_chn: 23 passed; open: equiv, rtl, slack, electrical,
+sdc, levels``. Between the two runs ``make handoff`` rebuilt the final stage with the partition's
+GDS among its hashed inputs; its report reads the same worst slack (-26.16 ps in the flow's own
+final report).

@@ -19,9 +19,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is not signed off. Both levels are routed to GDS, and `signoff` has run whole on each
 ([runs/r08_chn_part_routed_signoff.rst](runs/r08_chn_part_routed_signoff.rst),
-[runs/r09_degu_chn_routed_signoff.rst](runs/r09_degu_chn_routed_signoff.rst)). The partition
-ends SIGNOFF OPEN (23 checks pass, 4 open) and the top SIGNOFF FAIL, on a short list of layout
-misses that stand in [signoff/pending](signoff/pending) with their figures: hold a few picoseconds short at the fast corner, slew at SRAM clock gates and
+[runs/r09_degu_chn_routed_signoff.rst](runs/r09_degu_chn_routed_signoff.rst)). Both end
+SIGNOFF OPEN, with 23 checks passing at each level and a short list of misses that stand in
+[signoff/pending](signoff/pending) with their figures: hold a few picoseconds short at the fast corner, slew at SRAM clock gates and
 broadcast nets, the partition's port register skew and IR drop, one scan port path and the lanes'
 shift-mode budget at the top.
 Bench, coverage, mutants, gate-level simulation of both netlists, crossings, DRC and LVS pass at
