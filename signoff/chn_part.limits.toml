@@ -37,3 +37,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.8, fakeregfile_32x46 = 1.8, fakeregfile_128x64 = 1.8, fakeram7_128x64 = 1.2 }
+
+# outline at RTL freeze: 160.542 x 72.9 um, the 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 11580
+max = 11820

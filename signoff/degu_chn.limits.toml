@@ -114,3 +114,9 @@ macro_mw = { fakeram7_128x64 = 1.2, fakeram_256x64 = 1.2 }
 [[goal]]
 figure = "bench_channel_samples_per_kcycle"
 min = 2000
+
+# outline at RTL freeze: 217.542 x 337.6 um, four partitions in a column with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 72700
+max = 74200
