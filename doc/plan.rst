@@ -1060,6 +1060,11 @@ identical.
      - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - 40
 
+Each level has a pin table (``flow/chn_part/pins.tsv`` and ``flow/degu_chn/pins.tsv``) with one
+row per port or bus range: its edge, its order along the edge, its layer and pitch, and the span
+over which its group of rows is spread. The floorplan places the pins from the table, and the
+floorplan check fails a placed pin that leaves its edge, layer, span or order.
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 

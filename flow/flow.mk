@@ -35,7 +35,7 @@ FLOW_SYNTH_VARS = DESIGN_NAME VERILOG_FILES CORNER LIB_FILES ADDITIONAL_LIBS DON
 FLOW_FLOORPLAN_VARS = DIE_AREA CORE_AREA ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS \
   MAX_ROUTING_LAYER MACRO_PLACEMENT_TCL MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   IO_CONSTRAINTS PDN_TCL POST_FLOORPLAN_TCL TAPCELL_TCL SDC_FILE FLOW_SDC PLACE_SITE DONT_USE_CELLS \
-  LANE_STRIP CHANNEL EDGE_MARGIN PART_WIDTH PART_HEIGHT
+  LANE_STRIP CHANNEL EDGE_MARGIN PART_WIDTH PART_HEIGHT PIN_TABLE
 FLOW_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
   SCAN_CHAINS SCAN_BUFFER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS
@@ -49,6 +49,7 @@ FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_AN
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
   POST_FINAL_REPORT_TCL GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
+FLOW_PINS = flow/scripts/place_pins.tcl flow/scripts/pin_table.tcl
 FLOW_HOOKS = flow/scripts/scan_swap.tcl flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/detail_place_post.tcl
 
@@ -152,7 +153,7 @@ $(FLOW_PART)/synth.odb: $(FLOW_PART)/synth.sum
 
 $(FLOW_PART)/floorplan.sum: $(FLOW_PART)/synth.odb FORCE
 	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_FLOORPLAN_VARS),$(FLOW_PART)/synth.odb $(FLOW_PART_SDC) \
-	  flow/scripts/chn_part_macros.tcl flow/scripts/chn_part_pins.tcl \
+	  flow/scripts/chn_part_macros.tcl $(FLOW_PINS) flow/chn_part/pins.tsv \
 	  flow/scripts/chn_part_pdn.tcl flow/scripts/scan_swap.tcl)
 
 $(FLOW_PART)/floorplan.odb: $(FLOW_PART)/floorplan.sum
@@ -231,8 +232,8 @@ $(FLOW_TOP)/synth.odb: $(FLOW_TOP)/synth.sum
 
 $(FLOW_TOP)/floorplan.sum: $(FLOW_TOP)/synth.odb FORCE
 	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_FLOORPLAN_VARS),$(FLOW_TOP)/synth.odb $(FLOW_TOP_SDC) \
-	  $(FLOW_ABSTRACT) flow/scripts/degu_chn_macros.tcl \
-	  flow/scripts/degu_chn_pins.tcl flow/scripts/degu_chn_pdn.tcl flow/scripts/scan_swap.tcl)
+	  $(FLOW_ABSTRACT) flow/scripts/degu_chn_macros.tcl $(FLOW_PINS) flow/degu_chn/pins.tsv \
+	  flow/scripts/degu_chn_pdn.tcl flow/scripts/scan_swap.tcl)
 
 $(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.sum
 	$(call flow_timed,degu_chn floorplan,$(FLOW_TOP_ORFS) clean_floorplan >/dev/null && $(FLOW_TOP_ORFS) do-floorplan)
@@ -263,7 +264,7 @@ $(FLOW_TOP)/abstract/degu_chn.lef: $(FLOW_TOP)/abstract.sum
 FLOW_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl
 # $(call flow_check_env,LEVEL)
 flow_check_env = CHECK_LEVEL=$(1) CHECK_DB=build/$(1)/placed.odb \
-  CHECK_SETTINGS="build/$(1)/floorplan.sum.vars build/$(1)/place.sum.vars" \
+  CHECK_SETTINGS="build/$(1)/floorplan.sum.vars build/$(1)/place.sum.vars" CHECK_PINS=flow/$(1)/pins.tsv \
   CHECK_LIBS="$$(sed -n 's/^SLOW_LIB_FILES: //p' build/$(1)/floorplan.sum.vars)" \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 FLOW_CASES = $(sort $(wildcard tests/cases/flow_*))

@@ -189,6 +189,86 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides $problems "[llength [$block getBTerms]] ports on their edges"
 
+# pin table: each signal port on the edge and layer of its row, within a pitch of its span, and
+# after the same neighbour along the edge as in the table
+source flow/scripts/pin_table.tcl
+set problems {}
+if {[catch {pin_table_read $::env(CHECK_PINS)} rows]} {
+  lappend problems $rows
+  set rows {}
+}
+set wanted {}
+set sequence {}
+foreach row $rows {
+  lassign $row edge order bits layer pitch from to
+  foreach name $bits {
+    dict set wanted $name [list $edge $layer $pitch $from $to]
+    dict lappend sequence $edge $name
+  }
+}
+set placed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $wanted $name]} {
+    lappend problems "$name is not in the pin table"
+    continue
+  }
+  lassign [dict get $wanted $name] edge layer pitch from to
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    lappend problems "$name has [llength $boxes] pin shapes, not one"
+    continue
+  }
+  set box [lindex $boxes 0]
+  if {[side_of $box] ne [list $edge]} {
+    lappend problems "$name at [box_text $box] is not on the $edge edge alone"
+    continue
+  }
+  if {[[$box getTechLayer] getName] ne $layer} {
+    lappend problems "$name on [[$box getTechLayer] getName], not $layer"
+  }
+  if {$edge in {west east}} {
+    set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  } else {
+    set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  if {$along < $from - $pitch || $along > $to + $pitch} {
+    lappend problems "$name at $along um along the $edge edge, outside its span of $from to $to um"
+  }
+  dict lappend placed $edge [list $along $name]
+}
+foreach name [dict keys $wanted] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend problems "the pin table lists $name, which is no port"
+  }
+}
+dict for {edge names} $sequence {
+  set before {}
+  set previous ""
+  foreach name $names {
+    dict set before $name $previous
+    set previous $name
+  }
+  set found {}
+  if {[dict exists $placed $edge]} {
+    set found [lmap entry [lsort -real -index 0 [dict get $placed $edge]] {lindex $entry 1}]
+  }
+  set previous ""
+  foreach name $found {
+    if {[dict get $before $name] ne $previous} {
+      set expected [expr {[dict get $before $name] eq "" ? "first" : "after [dict get $before $name]"}]
+      set actual [expr {$previous eq "" ? "first" : "after $previous"}]
+      lappend problems "$name comes $actual on the $edge edge, the table has it $expected"
+    }
+    set previous $name
+  }
+}
+verdict pins $problems "[dict size $wanted] ports on the edges and layers and in the order of [file tail $::env(CHECK_PINS)]"
+
 # macro orientation: unturned, because the macros' M4 pins lie across the M4 tracks once turned, and
 # for an SRAM the pin edge facing the logic on its nets, with a channel in front of it for the
 # wires and the hold buffers of its inputs

@@ -26,7 +26,8 @@ export MACRO_PLACEMENT_TCL = flow/scripts/chn_part_macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
-export IO_CONSTRAINTS = flow/scripts/chn_part_pins.tcl
+export IO_CONSTRAINTS = flow/scripts/place_pins.tcl
+export PIN_TABLE = flow/chn_part/pins.tsv
 export PDN_TCL = flow/scripts/chn_part_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 

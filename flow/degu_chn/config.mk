@@ -39,7 +39,8 @@ export MACRO_PLACEMENT_TCL = flow/scripts/degu_chn_macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
-export IO_CONSTRAINTS = flow/scripts/degu_chn_pins.tcl
+export IO_CONSTRAINTS = flow/scripts/place_pins.tcl
+export PIN_TABLE = flow/degu_chn/pins.tsv
 export PDN_TCL = flow/scripts/degu_chn_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 

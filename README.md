@@ -122,6 +122,7 @@ about an hour on 8 cores. Other targets:
 | `make model-test` | the model's pytest suite, which also regenerates the committed vectors |
 | `make flow-LEVEL-STAGE` | the flow of `chn_part` or `degu_chn` through `synth`, `floorplan`, `place`, `cts`, `grt`, `route` or `final` |
 | `make` (`make handoff`) | both levels to GDS, and the hand-off views in build/handoff/: GDS, abstract LEF, Liberty for the slow, fast and typical corners, netlist, SPEF and SDC |
+| `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
 | `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
 
