@@ -961,12 +961,12 @@ holds that partition's distribution and status registers.
      |    +------------------------------+    | align_ctrl|  east edge:
      |    | u_part2                      |    | coef_store|  AXI4-Stream,
      | l2 |                              |    | out_merge |  core_clk,
-     |    +------------------------------+    |           |  core_rst_n
-     | l1 | u_part1                      |    | capture   |
-     |    +------------------------------+    |           |
+     |    +------------------------------+    |           |  core_rst_n,
+     | l1 | u_part1                      |    | capture   |  scan ports of
+     |    +------------------------------+    |           |  partitions 1 to 3
      | l0 | u_part0                      |    |           |
      +----+------------------------------+----+-----------+
-     south edge: scan_en, test_mode, scan_in, scan_out
+     south edge: scan_en, test_mode, partition 0's scan ports
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -1047,18 +1047,31 @@ identical.
      - count
    * - west
      - ``laneN_clk``, ``laneN_rst_n``, ``laneN_rx_data[63:0]``, ``laneN_rx_sync[1:0]``, lane 0
-       southmost, each group at its partition's height
-     - 4 x 68
+       southmost, each group at its partition's height, and ``scan_out[4N]`` just north of lane N
+     - 4 x 69
    * - east
      - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tlast``, ``core_clk``,
-       ``core_rst_n``, at mid height
-     - 76
+       ``core_rst_n``, at mid height; ``scan_in[4p + 3:4p]`` and ``scan_out[4p + 3:4p + 1]`` of
+       partitions 1 and 3 at their partition's scan pins and of partition 2 just north of the
+       stream output, with ``scan_out[16]`` and ``scan_in[17]``
+     - 99
    * - north
-     - ``hclk``, ``hresetn``, the AHB-Lite ports, ``align_strobe``
-     - 116
+     - ``hclk``, ``hresetn``, the AHB-Lite ports, ``align_strobe``, and west of them
+       ``scan_out[17]``, ``scan_in[18]``, ``scan_out[18]``
+     - 119
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
-     - 40
+     - ``scan_in[3:0]`` and ``scan_out[3:1]`` at partition 0's scan pins, then ``scan_en``,
+       ``test_mode`` and ``scan_in[16]`` over the east column
+     - 10
+
+Every scan port stands beside the partition or region its chain runs through. In func mode a scan
+port keeps only 40% of its chain's clock period (356 ps on the core clock). In the second build
+(r11) all scan ports stood on the south edge under the east column, and the 290 um path from
+``scan_in[15]`` to partition 3 missed the flat timing check by 15.7 ps. Partition p's scan pins
+sit at the south end of its east edge, so its ports now stand on the south edge for partition 0
+and on the east edge, about 47 um from the pins, for the others. The lane chains end in the lane
+port registers in the west strip, so ``scan_out[4p]`` stands on the west edge. The top's two core
+chains split near mid height, where ``scan_out[16]`` and ``scan_in[17]`` stand.
 
 Each level has a pin table (``flow/chn_part/pins.tsv`` and ``flow/degu_chn/pins.tsv``) with one
 row per port or bus range: its edge, its order along the edge, its layer and pitch, and the span
@@ -1203,7 +1216,7 @@ Scan
 Every flop except the first two flops of each ``reset_sync`` is a scan flop. Chains never mix
 clock domains and never end on a synchronizer's first stage. Each partition has four chains, one
 on ``lane_clk`` and three on ``core_clk``. The top has two chains on ``core_clk`` and one on
-``hclk``, and each lane port register leads its partition's lane chain. That gives 19 chains at
+``hclk``, and each lane port register trails its partition's lane chain. That gives 19 chains at
 the top.
 
 .. list-table:: Scan chains at the top, with their flops after placement
@@ -1214,7 +1227,7 @@ the top.
      - contents
      - flops
    * - 4p
-     - lane p's port register (66 flops, ``lanep_clk``), then partition p's lane chain (535)
+     - partition p's lane chain (535 flops), then lane p's port register (66, ``lanep_clk``)
      - 601
    * - 4p + 1
      - partition p's first core chain
@@ -1234,7 +1247,9 @@ simulation by ``checks/scan_shift.py``. The top's lengths are those of its place
 
 In RTL, partition p's ``scan_in[k]`` is the top's ``scan_in[4p + k]`` and its ``scan_out[k]``
 drives the top's ``scan_out[4p + k]``. Every ``scan_out`` is driven by 0 in RTL, because the chains
-are stitched in layout. The kit's scan replacement does not work on ASAP7, so scan flops are
+are stitched in layout. Chain 4p keeps the top's ``scan_in[4p]`` on partition p's ``scan_in[0]`` as
+in RTL and takes the lane port registers after the partition's ``scan_out[0]``, so layout rewires
+only the top's ``scan_out[4p]`` and every partition input stays wired as in RTL. The kit's scan replacement does not work on ASAP7, so scan flops are
 swapped in by an odb script after floorplan and stitched by location after global placement. In
 ``test_mode`` every clock gate is transparent through its test enable and every reset
 synchronizer is bypassed. The SRAM contents are not kept through a scan shift.

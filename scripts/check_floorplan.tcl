@@ -6,7 +6,7 @@ set level $::env(CHECK_LEVEL)
 # targets
 set top_north {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hrdata* hreadyout hresp align_strobe}
 set top_east {m_axis_* core_clk core_rst_n}
-set top_south {scan_en test_mode scan_in* scan_out*}
+set top_south {scan_en test_mode}
 array set targets {
   chn_part,utilization {0.50 0.72}
   chn_part,max_layer M6
@@ -23,22 +23,34 @@ array set targets {
   degu_chn,supply_pin_layer M9
   degu_chn,raw_resets {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}
   degu_chn,chains {
-    {0 lane0_clk u_part0/scan_in[0]} {4 lane1_clk u_part1/scan_in[0]} {8 lane2_clk u_part2/scan_in[0]}
-    {12 lane3_clk u_part3/scan_in[0]} {16 core_clk scan_out[16]} {17 core_clk scan_out[17]}
-    {18 hclk scan_out[18]}
+    {0 lane0_clk scan_out[0] u_part0/scan_out[0]} {4 lane1_clk scan_out[4] u_part1/scan_out[0]}
+    {8 lane2_clk scan_out[8] u_part2/scan_out[0]} {12 lane3_clk scan_out[12] u_part3/scan_out[0]}
+    {16 core_clk scan_out[16]} {17 core_clk scan_out[17]} {18 hclk scan_out[18]}
   }
 }
 set targets(chn_part,sides) {west {lane_clk lane_rst_n lane_data* lane_sync*} east *}
-set targets(degu_chn,sides) [list west {lane[0-3]_*} north $top_north east $top_east south $top_south]
+
+# Partition p's scan ports face its scan pins, south for partition 0 and east for the others. Each
+# lane chain ends west in its lane port registers, which trail the partition's lane chain, so
+# every partition scan input is wired as in the RTL.
+set targets(degu_chn,sides) {}
 set targets(degu_chn,passes) {}
 foreach part {0 1 2 3} {
-  foreach bit {1 2 3} {
-    lappend targets(degu_chn,passes) [list "scan_in\[[expr {4 * $part + $bit}]\]" "u_part$part/scan_in\[$bit\]"]
-  }
+  set side [expr {$part == 0 ? "south" : "east"}]
+  lappend targets(degu_chn,sides) west "scan_out\[[expr {4 * $part}]\]"
   foreach bit {0 1 2 3} {
-    lappend targets(degu_chn,passes) [list "u_part$part/scan_out\[$bit\]" "scan_out\[[expr {4 * $part + $bit}]\]"]
+    set chain [expr {4 * $part + $bit}]
+    lappend targets(degu_chn,sides) $side "scan_in\[$chain\]"
+    lappend targets(degu_chn,passes) [list "scan_in\[$chain\]" "u_part$part/scan_in\[$bit\]"]
+    if {$bit} {
+      lappend targets(degu_chn,sides) $side "scan_out\[$chain\]"
+      lappend targets(degu_chn,passes) [list "u_part$part/scan_out\[$bit\]" "scan_out\[$chain\]"]
+    }
   }
 }
+lappend targets(degu_chn,sides) south {scan_in[16]} east {scan_out[16] scan_in[17]} \
+  north {scan_out[17] scan_in[18] scan_out[18]}
+lappend targets(degu_chn,sides) west {lane[0-3]_*} north $top_north east $top_east south $top_south
 
 set failures 0
 proc verdict {name problems detail} {
@@ -169,7 +181,7 @@ foreach bterm [$block getBTerms] {
   set expected ""
   foreach {side patterns} $targets($level,sides) {
     foreach pattern $patterns {
-      if {$expected eq "" && [string match $pattern $name]} {
+      if {$expected eq "" && ($pattern eq $name || [string match $pattern $name])} {
         set expected $side
       }
     }
@@ -524,7 +536,8 @@ dict for {inst port} $scan_flops {
 set problems {}
 set stitched {}
 foreach chain $targets($level,chains) {
-  lassign $chain bit clock sink
+  lassign $chain bit clock sink source
+  set start [expr {$source eq "" ? [list port "scan_in\[$bit\]"] : [list pin $source]}]
   set found [trace_net [sink_net $block $sink]]
   set members {}
   while {[lindex $found 0] eq "flop"} {
@@ -541,8 +554,8 @@ foreach chain $targets($level,chains) {
     }
     set found [source_of [$inst findITerm SI]]
   }
-  if {$found ne [list port "scan_in\[$bit\]"]} {
-    lappend problems "chain $bit: traced back from $sink to $found, not to scan_in\[$bit\]"
+  if {$found ne $start} {
+    lappend problems "chain $bit: traced back from $sink to $found, not to [lindex $start 1]"
   }
   if {[llength $members] == 0} {
     lappend problems "chain $bit: no flops"

@@ -55,8 +55,8 @@ set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$bus_outside -max 1000 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
-# scan ports, south edge
-# Chain 4p leads through lane p's port registers into partition p's lane chain, chains 4p+1 to
+# scan ports
+# Chain 4p runs through partition p's lane chain and then lane p's port registers, chains 4p+1 to
 # 4p+3 are partition p's core chains, 16 and 17 the top's core chains and 18 its hclk chain. Each
 # port gets 40% of its chain's period.
 for {set chain 0} {$chain < 19} {incr chain} {

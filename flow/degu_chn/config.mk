@@ -49,9 +49,11 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/degu_chn_channels.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
-export SCAN_CHAINS = {lane0_clk 0 u_part0/scan_in[0]} {lane1_clk 4 u_part1/scan_in[0]} \
-  {lane2_clk 8 u_part2/scan_in[0]} {lane3_clk 12 u_part3/scan_in[0]} {core_clk 16 scan_out[16]} \
-  {core_clk 17 scan_out[17]} {hclk 18 scan_out[18]}
+# Each lane port register chain trails its partition's lane chain, so the partition's scan inputs
+# stay wired as in the RTL and scan rewires top ports alone.
+export SCAN_CHAINS = {lane0_clk 0 scan_out[0] u_part0/scan_out[0]} {lane1_clk 4 scan_out[4] u_part1/scan_out[0]} \
+  {lane2_clk 8 scan_out[8] u_part2/scan_out[0]} {lane3_clk 12 scan_out[12] u_part3/scan_out[0]} \
+  {core_clk 16 scan_out[16]} {core_clk 17 scan_out[17]} {hclk 18 scan_out[18]}
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre.tcl

@@ -1,10 +1,11 @@
 # Scan chain stitching by location after global placement
 #
-# SCAN_CHAINS lists each chain as {clock_port scan_in_bit sink}, where the sink is a scan output
-# port or, at the top, a partition's scan input pin. A chain takes scan flops of its own clock
-# domain only, and chains of one domain share its flops in a serpentine order over the die. No
-# chain ends on the first stage of a synchronizer, because that stage must feed its second stage
-# and nothing else outside the chain.
+# SCAN_CHAINS lists each chain as {clock_port scan_in_bit sink ?source?}. The chain runs from the
+# port scan_in[scan_in_bit], or from the source, a partition's scan output pin, to the sink, a scan
+# output port or a partition's scan input pin. A chain takes scan flops of its own clock domain
+# only, and chains of one domain share its flops in a serpentine order over the die. No chain ends
+# on the first stage of a synchronizer, because that stage must feed its second stage and nothing
+# else outside the chain.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,17 +140,25 @@ proc scan_source {block bit} {
   return $net
 }
 
-proc sink_location {block sink} {
-  if {[regexp {^(.*)/([^/]*)$} $sink -> inst_name pin]} {
-    return [centre [$block findInst $inst_name]]
+# Centre of a port or of an instance pin, INST/PIN
+proc terminal_centre {block name} {
+  if {[regexp {^(.*)/([^/]*)$} $name -> inst_name pin]} {
+    set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  } else {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   }
-  set box [[lindex [[$block findBTerm $sink] getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc port_location {block name} {
-  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Net driven by a partition's scan output pin
+proc pin_source {block source} {
+  regexp {^(.*)/([^/]*)$} $source -> inst_name pin
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "$source drives no net"
+  }
+  return $net
 }
 
 # Takes the sink off its present driver and returns what the chain must drive: {buffer pin} for
@@ -215,15 +224,18 @@ dict for {port flops} $domains {
   set total [llength $ordered]
   set index 0
   foreach chain $chains {
-    lassign $chain clock bit sink
+    lassign $chain clock bit sink source
+    if {$source eq ""} {
+      set source "scan_in\[$bit\]"
+    }
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
     incr index
 
-    # run from the end nearer the scan input to the end nearer the sink
-    set start [port_location $block "scan_in\[$bit\]"]
-    set finish [sink_location $block $sink]
+    # run from the end nearer the source to the end nearer the sink
+    set start [terminal_centre $block $source]
+    set finish [terminal_centre $block $sink]
     set forward [expr {[distance $start [centre [lindex $members 0]]] + [distance [centre [lindex $members end]] $finish]}]
     set backward [expr {[distance $start [centre [lindex $members end]]] + [distance [centre [lindex $members 0]] $finish]}]
     if {$backward < $forward} {
@@ -240,7 +252,11 @@ dict for {port flops} $domains {
     }
     set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
-    set net [scan_source $block $bit]
+    if {[string match */* $source]} {
+      set net [pin_source $block $source]
+    } else {
+      set net [scan_source $block $bit]
+    }
     lassign [detach_sink $block $sink] kind sink_point
     foreach inst $members {
       [$inst findITerm SI] connect $net
@@ -258,6 +274,6 @@ dict for {port flops} $domains {
       [$buffer findITerm $buffer_out] connect $out_net
       $sink_point connect $out_net
     }
-    utl::report "Scan chain $bit on $clock: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    utl::report "Scan chain $bit on $clock from $source to $sink: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
 }

@@ -33,7 +33,9 @@ levels check pass, and the misses stand in [signoff/pending](signoff/pending) wi
 - clocks: one clock pin of the top at 64.4 ps of slew at TT against 60 ps, a register 63 um from
   its leaf buffer.
 - equiv and rtl: four partition scan inputs at the top that the command cannot list as rewired by
-  scan (a 'tool:' row; the top's scan shift simulation stands in).
+  scan (a 'tool:' row; the top's scan shift simulation stands in). The lane port registers now
+  trail each partition's lane chain, so scan rewires top ports alone and every partition input is
+  wired as in RTL. The rows stay until a routed top is signed off with this order.
 
 The project's own flat clock check and flat timing still miss their targets (the table).
 `make signoff` has run once from a clean checkout of commit bb214f2, before these fixes, and built
