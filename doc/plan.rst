@@ -1331,9 +1331,10 @@ extracted parasitics and 5% derates, unless the row names the project's own flat
      - worst setup slack +38 ps, utilization 54.2%, SLVT 12.3% of the cells
      - flow placement, ``checks/slvt_utilization.py``
    * - top placement
-     - worst setup slack -36 ps, on a scan output port path, utilization 69% with the partitions
-       counted as blocks
-     - flow placement
+     - worst setup slack +132.3 ps, at ``scan_out[11]``, with the scan ports beside their
+       partitions (-36 ps at ``scan_out[17]`` with every scan port on the south edge, r03),
+       utilization 69% with the partitions counted as blocks
+     - flow placement, r14
    * - partition, routed
      - sign-off passes: setup +18.2 ps at SS, hold +9.8 ps at FF, port registers within 25.8 ps of
        their mean, worst slew 0.252 ns, IR drop 0.75%, 21.3 mW in the workload run, 59.8%

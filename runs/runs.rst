@@ -147,3 +147,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - not reached
      - 6,702 (60%)
      - r13_chn_part_grid_trial.rst
+   * - r14
+     - degu_chn
+     - detailed placement (scan ports beside their chains)
+     - +132.3
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 49,762 (69%)
+     - r14_degu_chn_scan_ports.rst

@@ -37,7 +37,10 @@ levels check pass, and the misses stand in [signoff/pending](signoff/pending) wi
   trail each partition's lane chain, so scan rewires top ports alone and every partition input is
   wired as in RTL. The rows stay until a routed top is signed off with this order.
 
-The project's own flat clock check and flat timing still miss their targets (the table).
+The project's own flat clock check and flat timing still miss their targets (the table). The
+flat timing miss is at a scan port 290 um from its partition. The scan ports now stand beside
+their partitions, which lifts the worst func setup slack at a scan port in the placed top from
+-24.8 ps to +132.3 ps at SS; the flat figure awaits a routed top.
 `make signoff` has run once from a clean checkout of commit bb214f2, before these fixes, and built
 and checked both levels in 4.2 hours ([runs/r12_clean_make_signoff.rst](runs/r12_clean_make_signoff.rst)).
 
