@@ -31,9 +31,14 @@ export PIN_TABLE = flow/chn_part/pins.tsv
 export PDN_TCL = flow/scripts/chn_part_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
-# clock tree: the partition's sinks are all its own registers and macros, so the delay buffers by
-# which the tree builder overshot its balance come out after the tree (flow/scripts/clock_trim.tcl)
-export CLOCK_TRIM = 1
+# clock tree: the 13 clock gates on the partition's clock pin form two clusters, which takes one
+# buffer level off every branch (the stock macro clustering of four gates within 75 um built three
+# levels ahead of the data path gate). The partition's sinks are all its own registers and macros,
+# so flow/scripts/clock_trim.tcl takes out the levels and delay buffers that the builder stacked and
+# balances the SRAM clock pins after the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 200
+export CLOCK_TRIM = all
 
 # placement
 export PLACE_DENSITY = 0.62

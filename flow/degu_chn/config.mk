@@ -44,6 +44,10 @@ export PIN_TABLE = flow/degu_chn/pins.tsv
 export PDN_TCL = flow/scripts/degu_chn_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
+# clock tree: the SRAM clock pins behind their own gates come up to the registers after the tree
+# (flow/scripts/clock_trim.tcl); the rest of the top's tree balances against the partitions' views
+export CLOCK_TRIM = macros
+
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/degu_chn_channels.tcl

@@ -1,18 +1,25 @@
 # Clock tree trim after the tree is built, for a level whose sinks are its own registers and macros.
 #
-# The tree builder balances a gated branch against the free ones with chains of delay buffers
-# (delaybuf_*), sized from its own estimate of each branch's latency. Measured with the SDC's
-# derates and the clock wires on M5, those chains overshoot: in the first routed partition the
-# free registers behind an 11-buffer chain arrived 47 ps after the bulk of the core_clk sinks, which
-# set both the port register spread (64 ps around the mean, limit 44 ps) and most of the insertion
-# delay. Each round takes one buffer out of the chain whose sinks arrive latest after the mean
-# arrival of the clock's sinks that no chain feeds, as long as that brings them nearer the mean.
-# Only clock buffers leave; every sink keeps its clock and enable.
+# The tree builder stacks levels: a splitting buffer wherever a net feeds both clock gates and
+# registers, and one or two buffers of fanout two at the top of each H-tree. Those levels are taken
+# out first, where the driver then sees four loads at most. The builder also balances a gated branch
+# against the free ones with chains of delay buffers (delaybuf_*), sized from its own estimate of
+# each branch's latency. Measured with the SDC's derates and the clock wires on M5, those chains
+# overshoot: in the first routed partition the free registers behind an 11-buffer chain arrived
+# 47 ps after the bulk of the core_clk sinks. Each round takes one buffer out of the chain whose
+# sinks arrive latest after the mean arrival of the clock's sinks that no chain feeds, as long as
+# that brings them nearer the mean. Last, an SRAM clock pin that still arrives well before the
+# registers (its gate drives it alone, so the builder never balanced it) takes buffers after its
+# gate until it lies within 25 ps of the mean. Every sink keeps its clock and enable.
 #
 # Needs the constraints read and the parasitics estimated; sourced by post_cts.tcl.
 
 namespace eval clock_trim {
   variable rounds 60
+  variable collapse_fanout 2
+  variable collapse_load 4
+  variable macro_window 25e-12
+  variable macro_buffers 8
 }
 
 # latest arrival of the rising edge at a clock pin: {seconds clock}, or {} when no propagated clock
@@ -146,6 +153,115 @@ proc clock_trim::remove_head {head} {
   }
 }
 
+proc clock_trim::loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Takes out tree buffers (clkbuf_0_*, clkbuf_1_0__f_*, clkbuf_regs_*, not the leaves) that drive
+# two loads at most, where the driver then drives four at most. The buffer on a level's clock pin
+# stays, so that the level above still sees one buffer's input there.
+proc clock_trim::collapse {} {
+  variable collapse_fanout
+  variable collapse_load
+  set block [ord::get_db_block]
+  set removed {}
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^clkbuf_(regs_|\d)} [$inst getName]] || ![is_buffer $inst]} continue
+      set input [[input_iterm $inst] getNet]
+      set output [output_net $inst]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+      set fanout [loads $output]
+      if {$fanout > $collapse_fanout || [loads $input] - 1 + $fanout > $collapse_load} continue
+      lappend removed [$inst getName]
+      remove_head $inst
+      set found 1
+      break
+    }
+  }
+  utl::report "Clock trim: took out [llength $removed] tree buffers of low fanout: $removed"
+}
+
+# Buffers after the gate of each SRAM clock pin that arrives more than macro_window before the
+# mean arrival of its clock's register pins. A buffer placed at the pin first speeds up the edge
+# that the gate alone drove slowly, so every such pin takes one buffer, is measured again, and then
+# takes as many more as the gap holds at one buffer's delay (24 ps at the slow corner), with one
+# more round to settle.
+proc clock_trim::delay_macros {} {
+  variable macro_window
+  variable macro_buffers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [lindex $::env(CTS_BUF_LIST) 0]
+  sta::worst_slack_cmd max
+  set registers [dict create]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[$master getType] eq "BLOCK"} {
+        if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [arrival $iterm] ne {}} {
+          lappend macros $iterm
+        }
+      } elseif {[$master isSequential] && [$iterm isClocked]} {
+        set found [arrival $iterm]
+        if {$found ne {}} {
+          dict lappend registers [lindex $found 1] [lindex $found 0]
+        }
+      }
+    }
+  }
+  set target [dict create]
+  foreach iterm $macros {
+    lassign [arrival $iterm] time clock
+    dict set target $iterm [mean [dict get $registers $clock]]
+    dict set start $iterm $time
+    dict set count $iterm 0
+  }
+  set added 0
+  set step 24e-12
+  foreach round {first fill settle} {
+    set gaps {}
+    foreach iterm $macros {
+      lappend gaps [expr {[dict get $target $iterm] - [lindex [arrival $iterm] 0]}]
+    }
+    foreach iterm $macros gap $gaps {
+      if {$gap <= $macro_window} continue
+      set more [expr {$round eq "fill" ? max(1, int(($gap - $macro_window) / $step)) : 1}]
+      set more [expr {min($more, $macro_buffers - [dict get $count $iterm])}]
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found x y
+      for {set i 0} {$i < $more} {incr i} {
+        set name clkdelay_$added
+        insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_pins $pin_name]] \
+          -load_pins [get_pins $pin_name] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $name -net_name ${name}_net
+        incr added
+        dict incr count $iterm
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  foreach iterm $macros {
+    if {![dict get $count $iterm]} continue
+    utl::report [format "Clock trim: %s/%s %.1f ps before its clock's register mean, %d buffers, then %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [expr {([dict get $target $iterm] - [dict get $start $iterm]) * 1e12}] [dict get $count $iterm] \
+      [expr {([dict get $target $iterm] - [lindex [arrival $iterm] 0]) * 1e12}]]
+  }
+  utl::report "Clock trim: $added buffers after SRAM clock gates"
+}
+
 proc clock_trim::run {} {
   variable rounds
   set block [ord::get_db_block]
@@ -209,4 +325,9 @@ proc clock_trim::run {} {
   utl::report "Clock trim: took out $removed delay buffers"
 }
 
-clock_trim::run
+if {$::env(CLOCK_TRIM) ne "macros"} {
+  clock_trim::collapse
+  estimate_parasitics -placement
+  clock_trim::run
+}
+clock_trim::delay_macros

@@ -28,3 +28,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Took [expr {[llength $::macro_clock_pins] / 2}] macro clock pins off the clock nets, left $gated behind their own gates"
+
+# A clock gate that heads a tree of its own (three sinks or more) takes the x4 size of its
+# threshold voltage before the tree is built: in the x1 size the data path gate of the partition
+# drove its branch at 51 to 110 ps of slew, and the tree builder counts that into every branch it
+# balances against it.
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICGx1_(ASAP7_75t_[LRS]L?)$} [[$inst getMaster] getName] -> flavor]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] <= 3} continue
+  set stronger [[ord::get_db] findMaster ICGx4_$flavor]
+  if {$stronger eq "NULL"} {
+    error "no ICGx4_$flavor for [$inst getName]"
+  }
+  $inst swapMaster $stronger
+  incr sized
+}
+utl::report "Sized up $sized clock gates that head a tree to x4"

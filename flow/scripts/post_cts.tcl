@@ -84,9 +84,10 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# A level whose clock sinks are all its own (the partition) takes out the delay buffers by which
-# the tree builder overshot its balance; see clock_trim.tcl.
-if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM)} {
+# A level whose clock sinks are all its own (the partition, CLOCK_TRIM = all) takes out the levels
+# and delay buffers that the tree builder stacked; a level with partitions among its sinks
+# (CLOCK_TRIM = macros) only brings its SRAM clock pins up to its registers. See clock_trim.tcl.
+if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) in {all macros}} {
   source flow/scripts/clock_trim.tcl
   estimate_parasitics -placement
 }
