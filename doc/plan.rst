@@ -850,15 +850,11 @@ is asserted.
 Clock trees and port timing
 ---------------------------
 
-The core clock enters at the east edge at mid height. The top builds a balanced trunk in the
-east column to each partition's ``core_clk`` pin, to its own registers and to its SRAM access
-gates. Each partition's root gate stands next to its ``core_clk`` pin and feeds the datapath tree.
-The ungated branch of the partition serves the read side, the input and status registers, the
-gate control and the SRAM access gates, which therefore work with no window open. The SRAM clock
-pins hang on their access gates, which are taken off the macro tree and placed on the register
-tree after clock tree synthesis. Each lane clock enters at the west edge beside its partition,
-feeds the lane port register in the west strip and the partition's ``lane_clk`` pin next to it,
-and has no root gate. The hclk tree serves only the north-east corner.
+The core clock enters at the east edge at mid height. The top's tree feeds each partition's
+``core_clk`` pin, the top's own registers and the top's SRAM access gates. Each lane clock enters at
+the west edge beside its partition, feeds the lane port registers in the west strip and the
+partition's ``lane_clk`` pin next to it, and has no root gate. The hclk tree serves only the
+north-east corner.
 
 .. list-table:: Insertion and skew budgets (slow corner, 5% OCV)
    :header-rows: 1
@@ -867,12 +863,11 @@ and has no root gate. The hclk tree serves only the north-east corner.
    * - tree
      - insertion
      - skew
-     - split
+     - split (aim)
    * - core, pin to every register
-     - 595 ps
+     - 595 ps, aim 560 ps
      - 100 ps across partitions, 80 ps within one
-     - top trunk to the partition pins 240 ps, partition pin to registers 355 ps (root gate
-       included)
+     - top to the partition pins 150 ps, partition pin to registers 410 ps (root gate included)
    * - lane N, pin to every register
      - 595 ps
      - 80 ps
@@ -882,25 +877,40 @@ and has no root gate. The hclk tree serves only the north-east corner.
      - 80 ps
      - top only
 
-The root gate is what makes the core budget tight. A clock buffer stage costs 60 to 80 ps at the
-slow corner with ordinary loads, and the integrated clock gate about as much. We plan three
-stages and the root gate inside a partition (about 300 ps for some 5,100 sinks over 158 x 71 um)
-and three to four stages in the top trunk (about 220 ps for the 175 um from the pin to partitions
-0 and 3). That leaves about 75 ps of the 595 ps. The partition's insertion is the same for all
-four copies because they share one abstract, so the 100 ps across partitions leaves 20 ps for the
-trunk's mismatch at the four partition pins. These stage figures are hand estimates. The built
-trees are deeper (three buffer stages ahead of the partition's root gate and six behind it), and
-their measured insertion is under Results.
+We aim the core tree 35 ps under its limit because the partition's figure comes from a timing
+view, and the first build showed how far a tree lands from its estimate. That build missed the
+limit by up to 20 ps (r11). Its partition tree had three buffer stages ahead of the datapath root
+gate, the gate itself in its x1 size at up to 110 ps of output slew, and six levels behind it,
+where two levels of fanout two only split the clock. The present tree is built in four steps.
 
-The tree builder balances the partition's gated datapath tree against its free branches with
-chains of delay buffers, sized from its own latency estimate. Timed with the constraints' derates
-and the clock wires on M5, those chains overshoot: in the first routed partition the free
-registers behind an 11-buffer chain arrived about 47 ps after the bulk of the core sinks, which
-set the spread of the port registers (64 ps around their mean against 44 ps). After the tree, the
-flow takes buffers out of whichever chain lies latest after the mean arrival of the sinks that no
-chain feeds, one at a time while that brings it nearer (flow/scripts/clock_trim.tcl). Every sink
-keeps its clock and its enable. The top does not trim, since its partition sinks carry their
-insertion in their timing models rather than in its own tree.
+1. The 13 clock gates on the partition's ``core_clk`` pin (the datapath root gate, nine SRAM
+   access gates and the gates of the elastic buffer's read side, the sample registers and the
+   tap registers) are clustered in two groups of up to 12
+   within 200 um, so that the tree builder puts a single level between the pin and each gate.
+   With the stock clustering of four gates within 75 um it stacked three.
+2. Before the tree is built, every clock gate that drives three sinks or more takes its x4 size
+   (``ICGx4`` of the same threshold voltage), 14 in the partition with the lane clock's gates. The x4 gate drives its first tree level at about a
+   third of the x1 gate's slew, which the builder otherwise counts into every branch it balances
+   against it. The SRAM access gates, which drive one macro pin each, take the x2 size.
+3. After the tree, the flow takes out the tree buffers that drive two loads or fewer wherever the
+   driver above then sees four loads at most, and then the delay buffers by which the builder
+   overshot the balance of the gated and free branches (``flow/scripts/clock_trim.tcl``). The
+   buffer on a level's clock pin stays, so that the top always sees one buffer input there.
+4. Last, each SRAM clock pin that still arrives more than 25 ps before the mean arrival of its
+   clock's registers gets BUFx12 buffers after its gate, up to eight, until it lies within that
+   window. An SRAM gate drives its pin alone, so the builder never balances it against the
+   registers. The delay counts at hold on the SRAM's inputs, and the buffers come before hold
+   repair.
+
+At the top only step 4 runs. The top's partition sinks carry their insertion in the partitions'
+timing views, which the top's builder balances against, and a trim measured on the top's own
+estimate would undo that balance. Every sink keeps its clock and its enable through all four
+steps.
+
+The placement estimate of the first partition built this way (r17, tree step) puts the
+partition's core registers between 360 and 424 ps from its pin and its SRAM clock pins within 21
+ps of the registers' mean, against 426 to 494 ps for the tree of r10 with the same estimate. The
+trials that led here are in r16. The routed figures and the flat insertion are under Results.
 
 Setup uncertainty is 3% of each period (26.67 ps core, 106.67 ps lane, 60 ps hclk, 300 ps in
 ``shift``) and hold uncertainty is 8 ps. Setup is checked at SS 0.63 V 100 C and hold at the fast
@@ -1289,7 +1299,7 @@ Sizes and margins
    * - macros
      - 23 (5 per partition, 3 in the top)
    * - core insertion
-     - about 520 ps estimated against 595 ps (measured under Results)
+     - aim 560 ps against 595 ps (measured under Results)
    * - idle standard-cell power
      - at most 15% of full load (estimated 5 to 10%, measured under Results)
    * - static IR drop
