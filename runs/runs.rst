@@ -157,3 +157,33 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - 49,762 (69%)
      - r14_degu_chn_scan_ports.rst
+   * - r15
+     - chn_part
+     - sign-off cut off by a machine restart (2.7 um M5 grid)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 routing violations, DRC not reached
+     - not read
+     - r15_chn_part_grid_routed.rst
+   * - r16
+     - chn_part
+     - clock tree trials on one placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r16_chn_part_clock_trials.rst
+   * - r17
+     - chn_part
+     - sign-off, SIGNOFF PASS (new clock tree)
+     - +29.9
+     - 0
+     - +0.7 at FF
+     - 0
+     - 0 in 36 of 136 windows
+     - 5,442 cells, 11,704 die
+     - r17_chn_part_new_clock_tree.rst
