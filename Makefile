@@ -137,3 +137,12 @@ clean:
 -include checks/checks.mk
 -include checks/flat.mk
 -include checks/power.mk
+
+# layout pictures of the routed levels for runs/ and the README (grid and signal nets hidden)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_picture.tcl
+.PHONY: pictures
+pictures: $(BUILD)/chn_part/final.odb $(BUILD)/degu_chn/final.odb
+	PICTURE_DB=$(BUILD)/chn_part/final.odb PICTURE_RESOLUTION=0.15 PICTURE_OUT=runs/chn_part_layout.png $(PICTURE)
+	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_layout.png $(PICTURE)
+	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.6 PICTURE_OUT=runs/degu_chn_small.png $(PICTURE)
+	@ls -l runs/*_layout.png runs/degu_chn_small.png

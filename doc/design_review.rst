@@ -5,7 +5,9 @@ The plan was checked against the requirements by working concrete cases through 
 below is a case that failed on the plan as it then stood, with the fix that the plan and the
 specification now carry. Rows 1 to 12 come from the first round, which also covered rates,
 budgets and pin counts. Rows 13 to 18 come from the second round, and each of these cases held
-for the plan at the time. Rows 19 and 20 were found while the specification was written.
+for the plan at the time. Rows 19 and 20 were found while the specification was written. Rows 21
+to 28 come from a third round on the rebuilt clock tree, worked by a reviewer with no part in it
+on the partition of r17 before the top of r18 existed.
 
 The last column names the run that shows the fix. Bench runs are the ``+test=NAME`` runs of the
 top-level testbench ``tb/degu_chn_tb.sv``, and every run checks each output beat against the
@@ -226,3 +228,63 @@ says what must show it.
      - Buffer 0 stops at once when the top leaves ``ALIGNED`` once it holds a word.
      - bench run reset_open, with a lane reset during a triggered capture of buffer 0. That run has
        the window open. The case as found, with the window closed, is in no run yet.
+   * - 21
+     - The SRAM clock delay puts the SRAM clock pins 1 to 12 ps after the register mean at FF
+       (201.9 to 212.6 ps against 200.9 ps). With the SRAM's 50 ps hold time the path from
+       ``u_fir.history[46]`` into ``wdata_in[22]`` of the second delay line is left at +0.7 ps
+       at FF in func and shift, and the flow's own extraction reads -2.1 ps. Routing used 19.3
+       ps of the 20 ps repair margin.
+     - serious
+     - Hold on the SRAM data inputs is repaired again on extracted parasitics by the
+       routed-database ECO stage, and the SRAM delay window is judged at FF as well as at SS.
+     - open: sign-off hold at FF of the partition, +0.7 ps in r17, must show the margin
+   * - 22
+     - The plan said that only the SRAM delay runs at the top. The gate sizing hooks are common
+       to both levels, so the top also sizes its hclk register gate, the capture, word, equalizer
+       and merge gates to x4 and its SRAM gates to x2. The plan also put the x2 sizing before the
+       tree, where the flow does it after.
+     - minor
+     - The plan names the steps that run at each level and when.
+     - r18 tree step (eight gates to x4, three to x2), flat clock check and port skew of r18
+   * - 23
+     - The plan said the tree builder puts a single level between the partition's pin and each
+       clock gate. The built tree has two (``clkbuf_0`` and one leaf), and the sample, tap and read
+       gates also sit behind four to five delay buffers.
+     - minor
+     - The plan describes the tree as built.
+     - clock path of the routed partition of r17
+   * - 24
+     - The plan said the top always sees one buffer input at the partition's clock pin. The trim
+       took the first buffer of the free branch's chain twice, so the pin drives the tree root
+       and that chain.
+     - minor
+     - The plan states what the pin drives, and the views carry its load.
+     - routed partition of r17, and the pin capacitance of its views
+   * - 25
+     - The insertion figures count from the input of the BUFx2 model that the constraints put on
+       every clock pin, about 45 ps into the partition's pin wire at SS, while the plan's split
+       and the requirement read "from the pin".
+     - minor
+     - The plan names its basis (the model's delay counted as the block's, a conservative
+       reading), and every figure and the flat check use it.
+     - flat clock check of r18, 542.9 ps on that basis
+   * - 26
+     - The 35 ps aim under the limit rested on a placement estimate, while the first build landed
+       95 ps off its estimate.
+     - minor
+     - The expected flat insertion is taken from the routed partition view.
+     - flat clock check of r18, 542.9 ps against the 560 ps aim
+   * - 27
+     - The SRAM delay step never fails. It stops at eight buffers and only reports a pin left
+       outside its window, so a larger gap at the top would pass the tree step unnoticed.
+     - minor
+     - The flat clock check judges every SRAM pin's arrival with the registers' skew, and the
+       plan says so.
+     - flat clock check of r18 (top SRAM pins within 24.1 ps of the mean after the step)
+   * - 28
+     - The plan said port budgets count from the mean arrival at the port registers, and asked
+       for 30 ps around it. The constraints count from the mean over all the clock's registers,
+       SRAMs left out, and sign-off holds the port registers within 44.4 ps.
+     - minor
+     - The plan's wording follows the constraints, and the 30 ps is stated as an aim.
+     - sign-off port skew, 24.3 ps in r17

@@ -886,31 +886,47 @@ where two levels of fanout two only split the clock. The present tree is built i
 1. The 13 clock gates on the partition's ``core_clk`` pin (the datapath root gate, nine SRAM
    access gates and the gates of the elastic buffer's read side, the sample registers and the
    tap registers) are clustered in two groups of up to 12
-   within 200 um, so that the tree builder puts a single level between the pin and each gate.
-   With the stock clustering of four gates within 75 um it stacked three.
+   within 200 um. The tree builder then puts two buffers between the pin and each gate
+   (``clkbuf_0`` and one leaf), where the stock clustering of four gates within 75 um stacked
+   three.
 2. Before the tree is built, every clock gate that drives three sinks or more takes its x4 size
    (``ICGx4`` of the same threshold voltage), 14 in the partition with the lane clock's gates. The x4 gate drives its first tree level at about a
    third of the x1 gate's slew, which the builder otherwise counts into every branch it balances
-   against it. The SRAM access gates, which drive one macro pin each, take the x2 size.
+   against it. After the tree, the SRAM access gates, which drive one macro pin each, take the
+   x2 size.
 3. After the tree, the flow takes out the tree buffers that drive two loads or fewer wherever the
    driver above then sees four loads at most, and then the delay buffers by which the builder
    overshot the balance of the gated and free branches (``flow/scripts/clock_trim.tcl``). The
-   buffer on a level's clock pin stays, so that the top always sees one buffer input there.
+   collapse never takes a buffer whose input net carries a pin. The trim can take the first
+   buffer of a chain that hangs on the pin, so in r17 the partition's ``core_clk`` pin drives two
+   buffer inputs, ``clkbuf_0_core_clk`` and the free branch's delay chain, and the views carry
+   that load.
 4. Last, each SRAM clock pin that still arrives more than 25 ps before the mean arrival of its
    clock's registers gets BUFx12 buffers after its gate, up to eight, until it lies within that
    window. An SRAM gate drives its pin alone, so the builder never balances it against the
    registers. The delay counts at hold on the SRAM's inputs, and the buffers come before hold
    repair.
 
-At the top only step 4 runs. The top's partition sinks carry their insertion in the partitions'
-timing views, which the top's builder balances against, and a trim measured on the top's own
-estimate would undo that balance. Every sink keeps its clock and its enable through all four
-steps.
+The top runs steps 2 and 4 (in r18 it sized eight gates to x4, among them the hclk register
+gate and the merge gate of the stream port registers, and its three SRAM access gates to x2) but
+not the collapse and trim of step 3. The top's partition sinks carry their insertion in the
+partitions' timing views, which the top's builder balances against, and a trim measured on the
+top's own estimate would undo that balance. Every sink keeps its clock and its enable through all
+four steps. Step 4 reports each SRAM pin it delayed and where it ended, but it does not fail when
+eight buffers leave a pin outside its window, so the flat clock check is what catches that case.
 
-The placement estimate of the first partition built this way (r17, tree step) puts the
+Insertion is counted from the input of the BUFx2 model that the constraints put on every input
+port, the clock pins included. This is the conservative reading of "from the pin", because the
+model's delay into the pin's wire (about 45 ps at the partition's pin at SS) is counted as the
+block's. The split above and every insertion figure in this plan use that basis.
+
+The placement estimate of the first partition built this way (r17, tree step) put the
 partition's core registers between 360 and 424 ps from its pin and its SRAM clock pins within 21
-ps of the registers' mean, against 426 to 494 ps for the tree of r10 with the same estimate. The
-trials that led here are in r16. The routed figures and the flat insertion are under Results.
+ps of the registers' mean, against 426 to 494 ps for the tree of r10 with the same estimate.
+Routed and extracted, the same registers lie between 336 and 383 ps, 41 ps earlier than the
+estimate. Flat, with the top built on that partition (r18), the core clock reaches every sink
+between 467.8 and 542.9 ps, 52 ps inside the limit and 17 ps inside the aim. The trials that
+led here are in r16.
 
 Setup uncertainty is 3% of each period (26.67 ps core, 106.67 ps lane, 60 ps hclk, 300 ps in
 ``shift``) and hold uncertainty is 8 ps. Setup is checked at SS 0.63 V 100 C and hold at the fast
@@ -931,25 +947,27 @@ corner too, with 5% OCV on cells and nets.
    * - east
      - ``m_axis_*``
      - output 400 ps
-     - the mean core clock arrival at the port registers
+     - the mean core clock arrival at the level's registers
    * - north
      - AHB-Lite inputs and outputs
      - 1.0 ns
-     - the mean hclk arrival at the port registers
+     - the mean hclk arrival at the registers
    * - north
      - ``align_strobe``
      - input 450 ps
-     - the mean core clock arrival at its register
+     - the mean core clock arrival at the registers
 
-In scan shift every port budget, the lanes' included, counts from the mean clock arrival at the
-port registers.
+In scan shift every port budget, the lanes' included, counts from the mean arrival of its clock
+at the registers. The mean is taken over every register of the clock at that level, SRAMs left
+out, once the tree is built.
 
 The east edge shows why budgets count from the mean arrival. An output must be at its pin 462 ps
 after the clock edge (889 ps less 400 ps and the uncertainty), and a register 300 to 600 ps down a
 balanced tree could never meet that against the pin. Counted from the mean arrival, insertion
 cancels, and a register with its clock-to-output and about 30 um of wire uses an estimated 150 ps
-of the 462 ps. Every register on a port path must then lie within 30 ps of the mean arrival of its
-clock. The lane inputs have ample margin either way. A lane register's setup has about 1.85 ns plus
+of the 462 ps. Every register on a port path must then lie near the mean arrival of its clock.
+Sign-off holds the port registers within 44.4 ps of that mean (a twentieth of the period), and we
+aim at 30 ps. The routed partition of r17 keeps them within 24.3 ps at SS. The lane inputs have ample margin either way. A lane register's setup has about 1.85 ns plus
 its insertion delay, less the path, and its hold about 1 ns.
 
 Floorplan

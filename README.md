@@ -8,7 +8,7 @@ filter bank and a pipelined FFT, and subtracts each channel's leakage from its t
 top (`degu_chn`) holds the AHB-Lite register port, the prototype coefficient store, the lane
 alignment controller, the AXI4-Stream output merge and two capture buffers.
 
-![degu_chn routed: four partitions in a column on the west side, the top's logic and three SRAMs in the east column](runs/degu_chn_routed.png)
+![degu_chn routed (r18): four partitions in a column on the west side, the top's logic and three SRAMs in the east column, clock nets drawn, power grid hidden](runs/degu_chn_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
