@@ -83,32 +83,6 @@ ci:
 	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
 	@echo "ci: 8 passed, 0 failed"
 
-# hand-off views of both levels: GDS, abstract LEF and Liberty per corner, netlist, parasitics and
-# constraints
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVEL_FILES = final.gds final.v final.spef final.sdc
-handoff: flow-chn_part-final flow-chn_part-abstract flow-degu_chn-final flow-degu_chn-abstract
-	@for level in chn_part degu_chn; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in $(HANDOFF_LEVEL_FILES); do cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#final.}; done; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -1 $(HANDOFF)/*
-
-# placed pin coordinates of each routed level
-HANDOFF_PINS = $(HANDOFF)/chn_part/chn_part.pins.txt $(HANDOFF)/degu_chn/degu_chn.pins.txt
-.PHONY: handoff-pins handoff-pins-chn_part handoff-pins-degu_chn
-handoff-pins: $(HANDOFF_PINS)
-handoff-pins-chn_part: $(HANDOFF)/chn_part/chn_part.pins.txt
-handoff-pins-degu_chn: $(HANDOFF)/degu_chn/degu_chn.pins.txt
-$(HANDOFF)/chn_part/chn_part.pins.txt: $(BUILD)/chn_part/final.odb
-$(HANDOFF)/degu_chn/degu_chn.pins.txt: $(BUILD)/degu_chn/final.odb
-$(HANDOFF_PINS): flow/scripts/report_pins.tcl
-	@mkdir -p $(@D)
-	PINS_DB=$(filter %.odb,$^) PINS_OUT=$@ openroad -no_splash -exit flow/scripts/report_pins.tcl >$@.log 2>&1 \
-	  || { cat $@.log; rm -f $@; exit 1; }
-
 # Sign-off: both levels to GDS, the sign-off command on each, then the project's own checks. Every
 # step runs, however an earlier one ended, and the last line counts the steps that failed. A level
 # whose misses all stand in signoff/pending ends SIGNOFF OPEN, which counts as passed here.
@@ -136,4 +110,5 @@ clean:
 -include flow/flow.mk
 -include checks/checks.mk
 -include checks/flat.mk
+-include flow/handoff.mk
 -include checks/power.mk

@@ -18,59 +18,12 @@ puts "  insertion is the late arrival of the active clock edge at a sink, with t
   measured from the clock's pin; skew is the spread of that arrival (latest minus earliest) over a group of sinks"
 
 # sinks
-proc active_edge {pin} {
-  set active ""
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "Reg Clk to Q"} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-    }
-  }
-  $edges finish
-  return $active
-}
-
-sta::worst_slack_cmd max
-set unclocked {}
-set sinks 0
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set edge [active_edge $pin]
-  set found 0
-  if {$edge ne ""} {
-    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> clock]} continue
-      set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
-      if {![info exists arrival($clock,$name)] || $time > $arrival($clock,$name)} {
-        set arrival($clock,$name) $time
-      }
-      set found 1
-    }
-    $paths finish
-  }
-  if {$found} {
-    incr sinks
-  } else {
-    lappend unclocked $name
-  }
-}
+source checks/clock_sinks.tcl
+lassign [clock_sinks arrival] sinks unclocked
 puts "  $sinks register and macro clock pins reached by a propagated clock"
 
 # groups
-# Each sink belongs to its clock and to the partition copy that holds it, or to the level itself.
-foreach key [array names arrival] {
-  lassign [split $key ,] clock name
-  set scope $flat_level
-  regexp {^(u_part\d+)/} $name -> scope
-  lappend group($clock,$scope) [list [sta::time_sta_ui $arrival($key)] $name]
-  lappend group($clock,all) [list [sta::time_sta_ui $arrival($key)] $name]
-  if {$scope ne $flat_level} {
-    lappend group($clock,partitions) [list [sta::time_sta_ui $arrival($key)] $name]
-  }
-}
+sink_groups arrival group $flat_level
 
 proc spread {clock scope} {
   upvar #0 group group
