@@ -40,12 +40,12 @@ flat_env = env $(FLAT_VIEW_ENV) FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_LEVEL=$(wo
 .PHONY: checks-flat checks-flat-chn_part checks-clocks checks-clocks-chn_part checks-gray checks-gray-chn_part \
   checks-flat-bad checks-flat-dev-views
 
-# The flow's own library lists, printed once.
-$(FLAT_LIBRARIES): flow/common.mk flow/degu_chn/config.mk
+# The flow's own library lists, printed once; the hand-off reads the typical corner's too.
+$(FLAT_LIBRARIES): flow/common.mk flow/degu_chn/config.mk checks/flat.mk
 	@mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/degu_chn/config.mk \
-	  WORK_HOME=$(CHECKS_DIR)/flat_orfs print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TOP_MACRO_LIBS \
-	  print-PARTITION_MACRO_LIBS >$@.new
+	  WORK_HOME=$(CHECKS_DIR)/flat_orfs print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES \
+	  print-TOP_MACRO_LIBS print-PARTITION_MACRO_LIBS >$@.new
 	mv $@.new $@
 
 # flat timing, every mode at both corners

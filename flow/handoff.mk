@@ -3,20 +3,76 @@
 
 HANDOFF := build/handoff
 HANDOFF_LEVELS = chn_part degu_chn
+HANDOFF_CORNERS = slow fast typical
 
-.PHONY: handoff handoff-clocks handoff-clocks-bad
+# The final stage extracts with the platform's single OpenRCX rule set (model 0, no corner of its
+# own), so the one SPEF is the nominal RC corner and serves every timing corner.
+HANDOFF_RC = rc_nominal
 
-# GDS, abstract LEF and Liberty per corner, netlist, parasitics and constraints
-HANDOFF_LEVEL_FILES = final.gds final.v final.spef final.sdc
+.PHONY: handoff handoff-views handoff-constraints handoff-clocks handoff-clocks-bad
+
 handoff: flow-chn_part-final flow-chn_part-abstract flow-degu_chn-final flow-degu_chn-abstract
+	$(MAKE) --no-print-directory handoff-views handoff-constraints handoff-clocks handoff-pins
+	@ls -1 $(HANDOFF)/*
+
+# layout, netlist, parasitics, abstract and timing views
+handoff-views:
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in $(HANDOFF_LEVEL_FILES); do cp build/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#final.}; done; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.$(HANDOFF_RC).spef && \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	  done || exit 1; \
 	done
-	$(MAKE) --no-print-directory handoff-clocks handoff-pins
-	@ls -1 $(HANDOFF)/*
+
+# Constraints of every mode that sign-off reads, each with the project's files it sources written
+# in, so that it stands alone but for the sign-off's port budget procedures.
+HANDOFF_MODES = $(PYTHON) -c 'import sys, tomllib; \
+  [print(mode["name"], *mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]'
+HANDOFF_INLINE = awk 'function emit(file, line, word) { \
+  while ((getline line < file) > 0) { \
+    if (line ~ /^source constraints\//) { split(line, word, " "); emit(word[2]) } else print line }; \
+  close(file) } BEGIN { for (i = 1; i < ARGC; i++) emit(ARGV[i]) }'
+
+# Port budgets and clock latencies that each level's views assume, one corner a session, from the
+# routed database (flow/scripts/handoff_constraints.tcl)
+HANDOFF_PART_DB ?= build/chn_part/final.odb
+HANDOFF_TOP_DB ?= build/degu_chn/final.odb
+HANDOFF_PART_SPEF ?= $(FLAT_PART_SPEF)
+HANDOFF_TOP_SPEF ?= $(FLAT_TOP_SPEF)
+HANDOFF_PART_VIEWS ?= build/chn_part/abstract
+HANDOFF_CELLS_slow = WC_NLDM_LIB_FILES
+HANDOFF_CELLS_fast = BC_NLDM_LIB_FILES
+HANDOFF_CELLS_typical = TC_NLDM_LIB_FILES
+# $(call handoff_libs,LEVEL,CORNER): cells, macros and, for the top, the partition's view
+handoff_libs = $$(sed -n 's/^\($(HANDOFF_CELLS_$(2))\|$(if $(filter chn_part,$(1)),PARTITION,TOP)_MACRO_LIBS\): //p' \
+  $(FLAT_LIBRARIES)) $(if $(filter degu_chn,$(1)),$(HANDOFF_PART_VIEWS)/chn_part_$(2).lib)
+HANDOFF_DB_chn_part = $(HANDOFF_PART_DB)
+HANDOFF_DB_degu_chn = $(HANDOFF_TOP_DB)
+HANDOFF_SPEF_chn_part = $(HANDOFF_PART_SPEF)
+HANDOFF_SPEF_degu_chn = $(HANDOFF_TOP_SPEF)
+
+HANDOFF_CONSTRAINTS = $(addprefix handoff-constraints-,$(HANDOFF_LEVELS))
+.PHONY: $(HANDOFF_CONSTRAINTS)
+
+handoff-constraints: $(HANDOFF_CONSTRAINTS)
+
+$(HANDOFF_CONSTRAINTS): handoff-constraints-%: $(FLAT_LIBRARIES)
+	@mkdir -p $(HANDOFF)/$*
+	@$(HANDOFF_MODES) signoff/$*.toml | while read mode files; do \
+	  { echo "# $* $$mode mode as sign-off reads it: $$files, with the project files it sources written in"; \
+	    $(HANDOFF_INLINE) $$files; } >$(HANDOFF)/$*/$*.$$mode.sdc || exit 1; \
+	done
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_LIBS="$(call handoff_libs,$*,$(corner))" HANDOFF_DB=$(HANDOFF_DB_$*) HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
+	  HANDOFF_SDC=constraints/$*/func.sdc HANDOFF_CORNER=$(corner) HANDOFF_OUT=$(HANDOFF)/$*/$*_$(corner).budgets.sdc \
+	  openroad -no_splash -exit -threads $(FLAT_THREADS) flow/scripts/handoff_constraints.tcl \
+	    >$(CHECKS_DIR)/handoff_constraints_$*_$(corner).log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/handoff_constraints_$*_$(corner).log; exit 1; };)
+	@ls -1 $(HANDOFF)/$*/*.sdc
 
 # clock tree reports at both timing corners, one corner a session, from the flat routed views
 # that checks/flat.mk names (FLAT_VIEWS=dev takes its placement estimates instead)
