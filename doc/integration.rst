@@ -2,38 +2,245 @@ Integration notes
 =================
 
 Degu-CHN takes four 64b/66b lanes from the chip's PHYs and a core clock from the chip PLL, and
-gives back one AXI4-Stream of channel samples. These notes say what the chip must provide, how
-software brings the block up, and how to set ``ALIGN_RELEASE`` so that the release falls within
-eight core cycles of the last marker. Ports and registers are specified in the interface document
-and the timing budgets in the plan.
+gives back one AXI4-Stream of channel samples. The chip places it as one hard block,
+``degu_chn``, which holds the four channel partitions. Ports and registers are specified in the
+interface document and the timing budgets in the plan.
 
-Clocks and pins
----------------
+Hand-off views
+--------------
 
-* ``core_clk`` is 1.125 GHz from the chip PLL. Inside the block the clock trees are planned to
-  reach every register within 595 ps of the pin. The first routed build reaches the top's
-  registers at up to 675 ps and the partitions' at up to 646 ps at the slow corner (run r09), so
-  the block's timing views give the insertion to plan the chip's tree against.
-* ``lane0_clk`` to ``lane3_clk`` are the PHYs' recovered word clocks. Each must be exactly one
-  quarter of the core frequency, which holds when the far-end transmitters are locked to the
-  core PLL's reference. The phase may be anything and may wander, but after alignment each
-  lane tolerates only about two core cycles (1.8 ns) of wander in the worst case (plan, First
-  pop and drift). Any frequency offset empties or fills an elastic buffer within milliseconds
-  and ends as a lane error.
-* ``hclk`` is 500 MHz and asynchronous to everything else.
+``make`` builds both levels to GDS and writes the views of each into build/handoff/LEVEL/, for
+LEVEL = ``degu_chn`` (the block the chip places) and ``chn_part`` (the partition inside it).
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout; the top's contains the four partition copies
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and blockages
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model at each corner, written in a session of its own from the functional
+       constraints without a driving cell; every input pin has a 320 ps slew limit, which the
+       cells behind it carry, so that the level above buffers the wires into it
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL.rc_nominal.spef``
+     - parasitics of the final stage's one extraction, with the kit's single OpenRCX rule set
+       (nominal RC); the same file serves every timing corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode as sign-off reads them, with the project's files they source
+       written in; their port budgets call the sign-off command's mean arrival procedures
+   * - ``LEVEL_slow.budgets.sdc`` and the fast and typical ones
+     - the same port budgets as numbers against ideal clocks, each clock's latency being its mean
+       arrival at the level's registers at that corner
+   * - ``LEVEL.clocks.txt``
+     - clock tree report at SS and FF: insertion, skew, stages, buffers, gates, root gates and
+       the worst clock slew of every clock
+   * - ``LEVEL.pins.txt``
+     - placed pins with edge, layer and centre
+
+The block is not signed off yet; the open items stand in signoff/pending.
+
+Placing the block
+-----------------
+
+The chip instantiates ``degu_chn`` once, by its LEF, its Liberty views and its GDS. The chip does
+not see the partitions. Inside the block they are four copies of ``chn_part`` (``u_part0`` to
+``u_part3``), all in R0 so that their pins are identical, in one column along the west side with
+``u_part0`` southmost. Their origins are (9.984, 4.992), (9.984, 89.856), (9.984, 174.72) and
+(9.984, 259.776) um in the 217.542 x 337.6 um block, on the 0.192 um grid that the floorplan
+script keeps. The top times them by the partition's own Liberty views.
+
+A flat analysis of the chip reads ``degu_chn.v`` and ``chn_part.v`` and annotates the top with
+``degu_chn.rc_nominal.spef`` and each copy with ``chn_part.rc_nominal.spef`` under its instance path
+(``read_spef -path u_partN``), as the project's flat checks do. Each copy then takes the
+partition's derates and exceptions again under its own names.
+
+The partition's views assume the budgets of ``chn_part_CORNER.budgets.sdc``. Every core-side port
+gets 40% of the core period (355.6 ps) and every lane-side port 40% of the lane period
+(1,422.2 ps), counted from the partition's mean arrival of that clock, which leaves the top the other
+60% for its register beside the pin. The partition routed at commit f061718 gives these means.
+
+.. list-table:: Mean clock arrival at the partition's registers, commit f061718
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - slow
+     - fast
+     - typical
+   * - ``core_clk``
+     - 342.8 ps
+     - 193.5 ps
+     - 247.1 ps
+   * - ``lane_clk``
+     - 153.9 ps
+     - 87.7 ps
+     - 111.4 ps
+
+These are ``make handoff-constraints-chn_part`` figures, recorded in
+runs/handoff_clock_report_chn_part_f061718.txt.
+
+Clocks
+------
+
+* ``core_clk`` is 1.125 GHz from the chip PLL and enters at the east edge at mid height.
+* ``lane0_clk`` to ``lane3_clk`` are the PHYs' recovered word clocks and enter at the west edge,
+  each beside its partition. Each must be exactly one quarter of the core frequency, which holds
+  when the far-end transmitters are locked to the core PLL's reference. The phase may be anything
+  and may wander, but after alignment each lane tolerates only about two core cycles (1.8 ns) of
+  wander in the worst case (plan, First pop and drift). Any frequency offset empties or fills an
+  elastic buffer within milliseconds and ends as a lane error.
+* ``hclk`` is 500 MHz, asynchronous to everything else, and enters at the north edge.
 * Every clock must run while its reset is asserted, because each reset also asserts on a clock
   edge.
 
-The pins are on the edges given in the plan (Floorplan), lanes in PHY order with lane 0
-southmost. The PHY launches ``laneN_rx_data`` and ``laneN_rx_sync`` with ``laneN_clk``, and the data
-change 1.6 ns after the clock edge at the pin, no earlier and no later. The AXI4-Stream, AHB-Lite
-and ``align_strobe`` budgets count from the mean clock arrival at the block's port registers, so
-the chip's registers on those paths must be clocked from a tree balanced to that arrival, which
-the block's timing views report. ``align_strobe`` is a pulse of at least one core cycle. The
-stream has no TREADY, and the sink must accept one beat in every cycle of a window.
+The chip's tree ends at the block's clock pins, and the block's own trees start there. Insertion
+is the late arrival of each sink's active edge at SS with the constraints' 5% derates, and skew is
+the spread of that arrival over the sinks named.
 
-In scan shift every clock runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The 19 chains
-are described in the plan (Scan).
+.. list-table:: Clock insertion and skew at SS
+   :header-rows: 1
+   :widths: 16 30 34 20
+
+   * - clock
+     - insertion
+     - skew
+     - measured
+   * - ``core_clk``
+     - 614.7 ps to the top's registers, 596.0 to 606.9 ps into the partitions
+     - 66.4 to 66.6 ps within a partition, 77.3 ps across the partitions, 123.6 ps over all
+       core sinks
+     - ``make checks-clocks``, r11
+   * - ``laneN_clk``
+     - 221 ps
+     - at most 26.9 ps
+     - same
+   * - ``hclk``
+     - 167.3 ps
+     - 13.4 ps
+     - same
+   * - ``core_clk`` in ``chn_part`` alone
+     - 335.6 to 382.5 ps, mean 369.4 ps
+     - 46.9 ps
+     - ``make handoff-clocks-chn_part``, commit f061718
+   * - ``lane_clk`` in ``chn_part`` alone
+     - 139.0 to 175.4 ps, mean 166.7 ps
+     - 36.4 ps
+     - same
+   * - every clock of the release top
+     - **not yet measured**
+     - **not yet measured**
+     - ``degu_chn.clocks.txt`` of the routed release build
+
+The plan's limits are 595 ps of insertion for the core and lane trees and 350 ps for hclk, with
+80 ps of skew within a tree and 100 ps across the partitions (plan, Clock trees and port timing).
+
+Port timing
+-----------
+
+Every budget but the lanes' counts from the mean arrival of its clock at the block's own
+registers, which ``degu_chn_CORNER.budgets.sdc`` states as that clock's latency. The budgets hold
+when the chip clocks its registers on those paths at that latency, so the chip's tree must hold
+them within 5% of the period of it (44 ps on ``core_clk``, 100 ps on ``hclk``), the window that
+sign-off holds the block's own port registers to. Any further offset comes out of the chip's share
+of the period. The lane data are timed against the lane clock at the pin, because the PHY
+launches them with that clock.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - ports
+     - clock
+     - budget
+     - counted from
+   * - ``laneN_rx_data``, ``laneN_rx_sync`` (in)
+     - ``laneN_clk``
+     - 1,600 ps, minimum and maximum
+     - the clock at its pin
+   * - ``align_strobe`` (in)
+     - ``core_clk``
+     - 450 ps
+     - the mean arrival
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tlast`` (out)
+     - ``core_clk``
+     - 400 ps
+     - the mean arrival
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``,
+       ``hready``, ``hresetn`` (in)
+     - ``hclk``
+     - 1,000 ps
+     - the mean arrival
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (out)
+     - ``hclk``
+     - 1,000 ps
+     - the mean arrival
+   * - ``scan_in[4p]``, ``scan_out[4p]``
+     - lane p's clock
+     - 1,422.2 ps
+     - the mean arrival
+   * - the other ``scan_in`` and ``scan_out`` up to 17
+     - ``core_clk``
+     - 355.6 ps
+     - the mean arrival
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``hclk``
+     - 800 ps
+     - the mean arrival
+
+Each minimum is 0 except at the lanes. The data of a lane change 1.6 ns after the clock edge at the
+pin, no earlier and no later. The raw resets ``core_rst_n`` and ``laneN_rst_n`` carry no budget,
+only an 800 ps bound without the clock insertion and no hold check, because they assert
+asynchronously. ``test_mode`` and ``scan_en`` are static in each mode. In scan shift every clock
+runs at 100 MHz, every budget counts from the mean arrival, and the scan ports get 4 ns.
+``align_strobe`` is a pulse of at least one core cycle. The stream has no TREADY, and the sink must
+accept one beat in every cycle of a window.
+
+The pins are on the edges given in the plan (Floorplan), lanes in PHY order with lane 0 southmost,
+and ``degu_chn.pins.txt`` gives each placed pin.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on M9 (1.6 um straps at a
+21.6 um pitch on M8 and M9), fed from the chip's bump array. Inside, M7 straps join the
+partitions' M6 supply pins. Static IR drop inside the block may reach 3% of the supply on each
+rail, shared as 2% for the top's grid and 1% inside a partition (plan, Layers and power). It counts
+from the block's M9 pins, so the chip's own drop to those pins comes on top.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - grid
+     - limit
+     - measured
+     - run
+   * - top, to the partition pins and the top's cells
+     - 2%
+     - 0.89%
+     - sign-off of ``degu_chn``, r11
+   * - partition, with 0.216 um M5 straps at 5.4 um
+     - 1%
+     - 0.75%
+     - sign-off of ``chn_part``, r10
+   * - both levels, release build with 0.12 um M5 straps at 2.7 um
+     - 2% and 1%
+     - **not yet measured**
+     - sign-off of the release build
+
+Estimates
+---------
+
+The SRAMs come with typical views only, so every figure that passes through them is an
+estimate: the timing of every SRAM path (taken with 10% derates instead of 5%), the IR drop, in
+which each two-port SRAM counts 1.8 mW and each single-port SRAM 1.2 mW on top of its Liberty, and
+the power figures.
 
 Reset ordering
 --------------
@@ -119,13 +326,44 @@ running lane fail on the next marker. With a periodic reference the chip must th
 far ends send their markers only after the strobe that follows an arm. The latest marker must also
 be seen before the count reaches 1017, about 0.9 us after the strobe, for R to stay within 1022.
 
-Views
------
+Scan
+----
 
-``make`` builds both levels to GDS and collects the hand-off views in build/handoff/, one folder a
-level: the GDS, the abstract LEF, Liberty timing models for the slow, fast and typical corners
-(each written in a session of its own, from constraints without a driving cell), the final
-netlist, its parasitics and the constraints of both modes. Each input pin of a partition's timing
-model carries the standard cells' slew limit of 320 ps, which the cells behind the pin carry, so
-that the level above buffers the wires into it. The top's GDS contains the four partition copies. The block is not signed off yet; the open items stand in signoff/pending.
+Every flop except the first two flops of each reset synchronizer is a scan flop. In scan shift
+every clock runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, every clock gate is
+transparent and every reset synchronizer is bypassed. Chains never mix clock domains. The block
+has 19 chains with 22,021 flops, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 
+.. list-table:: Scan chains of the placed top (r14)
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - chain
+     - path
+     - clock
+     - flops
+   * - 4p
+     - partition p's ``scan_in[0]``, its lane chain (535 flops), its ``scan_out[0]``, then lane p's
+       port registers in the west strip (66 flops)
+     - lane p's clock
+     - 601
+   * - 4p + 1
+     - partition p's ``scan_in[1]`` to ``scan_out[1]``
+     - ``core_clk``
+     - 1,521
+   * - 4p + 2, 4p + 3
+     - partition p's other two core chains
+     - ``core_clk``
+     - 1,522 each
+   * - 16, 17
+     - the top's core chains
+     - ``core_clk``
+     - 616 each
+   * - 18
+     - the top's hclk chain
+     - ``hclk``
+     - 125
+
+The lane port registers trail each partition's lane chain, so that the partition's scan inputs
+stay wired as in RTL and layout rewires only the top's ``scan_out[4p]``. The SRAM contents are not
+kept through a scan shift.
