@@ -126,7 +126,9 @@ about an hour on 8 cores. Other targets:
 | `make unit` | unit benches of the FFT, FIR, reorder and equalizer |
 | `make model-test` | the model's pytest suite, which also regenerates the committed vectors |
 | `make flow-LEVEL-STAGE` | the flow of `chn_part` or `degu_chn` through `synth`, `floorplan`, `place`, `cts`, `grt`, `route` or `final` |
-| `make` (`make handoff`) | both levels to GDS, and the hand-off views in build/handoff/: GDS, abstract LEF, Liberty for the slow, fast and typical corners, netlist, SPEF and SDC |
+| `make` (`make handoff`) | both levels to GDS, and the hand-off views in build/handoff/LEVEL/ (see Hand-off below) |
+| `make handoff-clocks` | the clock tree report of each routed level at SS and FF, build/handoff/LEVEL/LEVEL.clocks.txt |
+| `make handoff-constraints` | each sign-off mode's constraints and each corner's port budgets of the routed levels |
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
 | `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
@@ -142,8 +144,24 @@ The project's own checks, each seen to fail on its bad input:
 | core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
+| hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
 the default); views from the placed partition carry an unbuffered clock net's 13.9 ns as the
 clock tree path (r07) and serve only the top's synthesis and placement, as in CI.
+
+### Hand-off
+
+`make` writes the views of each level (LEVEL = `degu_chn`, the block the chip places, and
+`chn_part`) into build/handoff/LEVEL/. The integration notes describe them.
+
+| file | contents |
+|---|---|
+| LEVEL.gds, LEVEL.lef | layout (the top's with the partitions) and abstract |
+| LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib | timing models |
+| LEVEL.v, LEVEL.rc_nominal.spef | final netlist and its parasitics (the flow's one extraction, nominal RC) |
+| LEVEL.func.sdc, LEVEL.shift.sdc | each sign-off mode's constraints, self-contained but for the sign-off's budget procedures |
+| LEVEL_CORNER.budgets.sdc | port budgets and clock latencies as numbers at slow, fast and typical |
+| LEVEL.clocks.txt | clock tree report at SS and FF |
+| LEVEL.pins.txt | placed pins |
