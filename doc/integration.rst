@@ -112,17 +112,17 @@ the spread of that arrival over the sinks named.
      - skew
      - measured
    * - ``core_clk``
-     - 614.7 ps to the top's registers, 596.0 to 606.9 ps into the partitions
-     - 66.4 to 66.6 ps within a partition, 77.3 ps across the partitions, 123.6 ps over all
-       core sinks
-     - ``make checks-clocks``, r11
+     - 467.8 to 542.9 ps, mean 508.9 ps; the top's own registers 474.2 to 542.9 ps
+     - 47.0 to 47.1 ps within a partition, 61.3 ps across the partitions, 68.7 ps over the top's
+       own registers, 75.1 ps over all core sinks
+     - ``make handoff``, commit f061718
    * - ``laneN_clk``
-     - 221 ps
-     - at most 26.9 ps
+     - 182.3 to 220.0 ps
+     - at most 37.4 ps
      - same
    * - ``hclk``
-     - 167.3 ps
-     - 13.4 ps
+     - 154.5 to 163.6 ps, mean 159.9 ps
+     - 9.1 ps
      - same
    * - ``core_clk`` in ``chn_part`` alone
      - 335.6 to 382.5 ps, mean 369.4 ps
@@ -132,13 +132,16 @@ the spread of that arrival over the sinks named.
      - 139.0 to 175.4 ps, mean 166.7 ps
      - 36.4 ps
      - same
-   * - every clock of the release top
+   * - every clock of the signed-off release build
      - **not yet measured**
      - **not yet measured**
-     - ``degu_chn.clocks.txt`` of the routed release build
+     - ``degu_chn.clocks.txt`` of that build
 
-The plan's limits are 595 ps of insertion for the core and lane trees and 350 ps for hclk, with
-80 ps of skew within a tree and 100 ps across the partitions (plan, Clock trees and port timing).
+The figures of commit f061718 are recorded in runs/handoff_clock_report_degu_chn_f061718.txt and
+runs/handoff_clock_report_chn_part_f061718.txt. The plan's limits are 595 ps of insertion for the
+core and lane trees and 350 ps for hclk, with 80 ps of skew within a tree and 100 ps across the
+partitions (plan, Clock trees and port timing). Of the core insertion, the top's trunk takes 172.8
+to 190.0 ps to the partitions' first tree pins.
 
 Port timing
 -----------
@@ -150,6 +153,31 @@ them within 5% of the period of it (44 ps on ``core_clk``, 100 ps on ``hclk``), 
 sign-off holds the block's own port registers to. Any further offset comes out of the chip's share
 of the period. The lane data are timed against the lane clock at the pin, because the PHY
 launches them with that clock.
+
+.. list-table:: Mean clock arrival at the top's own registers, commit f061718
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - slow
+     - fast
+     - typical
+   * - ``core_clk``
+     - 478.5 ps
+     - 282.0 ps
+     - 352.8 ps
+   * - ``lane0_clk`` to ``lane2_clk``
+     - 182.5 to 184.3 ps
+     - 108.1 to 109.0 ps
+     - 135.0 to 136.2 ps
+   * - ``lane3_clk``
+     - 204.1 ps
+     - 121.3 ps
+     - 151.3 ps
+   * - ``hclk``
+     - 148.5 ps
+     - 84.9 ps
+     - 107.6 ps
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1
