@@ -187,3 +187,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 in 36 of 136 windows
      - 5,442 cells, 11,704 die
      - r17_chn_part_new_clock_tree.rst
+   * - r18
+     - degu_chn
+     - sign-off on r17's partition, FAIL on a stale pending row and one clock pin slew
+     - +67.1
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0 in 150 of 748 windows
+     - 1,259 cells, 73,442 die
+     - r18_degu_chn_new_clock_tree.rst
