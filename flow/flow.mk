@@ -47,6 +47,8 @@ FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FAS
   SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS
 FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
+FLOW_ECO_VARS = LIB_FILES CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAILED_ROUTE_END_ITERATION \
+  MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
   POST_FINAL_REPORT_TCL GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 FLOW_PINS = flow/scripts/place_pins.tcl flow/scripts/pin_table.tcl
@@ -56,15 +58,35 @@ FLOW_HOOKS = flow/scripts/scan_swap.tcl flow/scripts/global_place_post.tcl flow/
 .PHONY: FORCE
 FORCE:
 
+# ECO on a routed level, by flow/scripts/eco.tcl with the level's flow/LEVEL/eco.tcl, into
+# build/LEVEL/eco/ and the flow's 5_4_eco.odb. A level without the script, or with comments alone
+# in it, passes its routed database through unchanged and routes nothing.
+flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' flow/$(1)/eco.tcl)
+
+# $(call flow_eco,LEVEL,ORFS_COMMAND,RESULTS)
+define flow_eco
+	cp build/$(1)/route.odb $(3)/5_route.odb
+	$(call flow_timed,$(1) eco,$(2) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SCRIPT=flow/$(1)/eco.tcl ECO_DIR=build/$(1)/eco)
+	cp $(3)/5_4_eco.odb build/$(1)/eco.odb
+endef
+
+define flow_eco_none
+	cp build/$(1)/route.odb build/$(1)/eco.odb
+	echo "ECO $(1): no commands in flow/$(1)/eco.tcl, eco.odb is route.odb" | tee build/$(1)/eco/eco_nets.txt
+endef
+
 # Back end of a level: clock tree, then global routing, which is where a run is judged (overflow
 # and slack there decide whether detailed routing is worth its time), detailed routing, fill, the
-# final report and GDS. The final netlist, parasitics and constraints are kept beside the database.
+# ECO, the final report and GDS. The final stage reads the ECO's database as the flow's
+# 5_route.odb. The final netlist, parasitics and constraints are kept beside the database.
 # $(call flow_back_end,LEVEL,ORFS_COMMAND,RESULTS,SDC_FILES,FINAL_INPUTS)
 define flow_back_end
-.PHONY: flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final
+.PHONY: flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-eco flow-$(1)-final
 flow-$(1)-cts: build/$(1)/cts.odb
 flow-$(1)-grt: build/$(1)/grt.odb
 flow-$(1)-route: build/$(1)/route.odb
+flow-$(1)-eco: build/$(1)/eco.odb
 flow-$(1)-final: build/$(1)/final.odb
 
 build/$(1)/cts.sum: build/$(1)/placed.odb FORCE
@@ -89,10 +111,18 @@ build/$(1)/route.odb: build/$(1)/route.sum
 	$$(call flow_timed,$(1) route,$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(3)/5_route.odb $$@
 
-build/$(1)/final.sum: build/$(1)/route.odb FORCE
-	$$(call flow_sum,$$@,$(2),$$(FLOW_FINAL_VARS),build/$(1)/route.odb $(5))
+build/$(1)/eco.sum: build/$(1)/route.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_ECO_VARS),build/$(1)/route.odb flow/$(1)/eco.tcl flow/scripts/eco.tcl)
+
+build/$(1)/eco.odb: build/$(1)/eco.sum
+	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco
+	$$(if $$(call flow_eco_commands,$(1)),$$(call flow_eco,$(1),$(2),$(3)),$$(call flow_eco_none,$(1)))
+
+build/$(1)/final.sum: build/$(1)/eco.odb FORCE
+	$$(call flow_sum,$$@,$(2),$$(FLOW_FINAL_VARS),build/$(1)/eco.odb $(5))
 
 build/$(1)/final.odb: build/$(1)/final.sum
+	cp build/$(1)/eco.odb $(3)/5_route.odb
 	$$(call flow_timed,$(1) final,$(2) clean_finish >/dev/null && $(2) do-finish && $(2) do-gds)
 	cp $(3)/6_final.gds build/$(1)/final.gds
 	cp $(3)/6_final.v build/$(1)/final.v

@@ -1,0 +1,368 @@
+# ECO on a level's routed database: the edits of ECO_SCRIPT, then routing of the touched nets alone
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+proc cell_place {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [cell_place $inst]"
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins "[$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin]\
+          [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  return [lsort $pins]
+}
+
+# A net's routing is its wire as stored, every opcode and operand, and its special boxes, so that
+# two equal texts are the same shapes bit for bit.
+proc net_wiring {net} {
+  set text ""
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set count [$wire count]
+    for {set i 0} {$i < $count} {incr i} {
+      append text [$wire getOpcode $i] : [$wire getData $i] " "
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        set shape [$layer getName]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set shape [[$box getTechVia] getName]
+      } else {
+        set shape [[$box getBlockVia] getName]
+      }
+      append text "$shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType] "
+    }
+  }
+  return $text
+}
+
+# net name: pins, routing, CRC-32 of the routing
+proc snapshot {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set wiring [net_wiring $net]
+    dict set nets [$net getName] [list [net_pins $net] $wiring [zlib crc32 $wiring]]
+  }
+  if {[dict size $nets] == 0} {
+    error "ECO: no net to record"
+  }
+  return $nets
+}
+
+proc write_wiring {nets file_name} {
+  set out [open $file_name w]
+  foreach name [lsort [dict keys $nets]] {
+    lassign [dict get $nets $name] pins wiring digest
+    puts $out "$name [format %08x $digest] $wiring"
+  }
+  close $out
+}
+
+# Nets that are new, or whose pins changed or moved since the routed database, join the changed
+# set and lose their wires.
+proc mark_changed {block route_nets changed_name} {
+  upvar $changed_name changed
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $changed $name]} {
+      continue
+    }
+    if {![dict exists $route_nets $name]} {
+      dict set changed $name new
+    } elseif {[net_pins $net] ne [lindex [dict get $route_nets $name] 0]} {
+      dict set changed $name pins
+    } else {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach name [dict keys $route_nets] {
+    if {![dict exists $changed $name] && [$block findNet $name] eq "NULL"} {
+      dict set changed $name removed
+    }
+  }
+}
+
+# a wire's shapes: bounds, layer, then for a via the encoder's command, the via and its origin
+proc wire_shapes {wire} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set bounds [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![$shape isVia]} {
+        lappend shapes [list {*}$bounds [$shape getTechLayer]]
+      } elseif {[$shape getTechVia] ne "NULL"} {
+        set via [$shape getTechVia]
+        lappend shapes [list {*}$bounds [$via getBottomLayer] addTechVia $via {*}[$shape getViaXY]]
+      } else {
+        set via [$shape getVia]
+        lappend shapes [list {*}$bounds [$via getBottomLayer] addVia $via {*}[$shape getViaXY]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The router also moves the wires of neighbouring nets where it meets them, whatever their wire
+# type in the database. It leaves a net alone whose wire is FIXED in the path it reads, so while
+# it runs every other net has its wire detached and a FIXED stand-in attached instead: one patch
+# for each of the wire's shapes and one via for each via, the same shapes as drawn. The router
+# neither rips up nor writes back such a net, and the stand-in is destroyed and the wire attached
+# again afterwards.
+proc hold_nets {block changed} {
+  set held {}
+  set encoder [odb::dbWireEncoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    $wire detach
+    $encoder begin [odb::dbWire_create $net]
+    foreach shape $shapes {
+      lassign $shape x_min y_min x_max y_max layer command via x y
+      $encoder newPath $layer FIXED
+      if {$command eq ""} {
+        $encoder addPoint $x_min $y_min
+        $encoder addRect 0 0 [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]
+      } else {
+        $encoder addPoint $x $y
+        $encoder $command $via
+      }
+    }
+    $encoder end
+    lappend held $net $wire
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach {net wire} $held {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
+}
+
+# untouched nets with a shape over a box
+proc nets_over {box block changed} {
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape x_min y_min x_max y_max
+      if {$x_min < [$box xMax] && $x_max > [$box xMin]
+          && $y_min < [$box yMax] && $y_max > [$box yMin]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Detailed routing on a routed block can stop with DRT-1231, a pin without an access point beside
+# the new cells. If the pin is on an untouched net, that net loses its wire. If it is on a changed
+# net, the untouched nets with wires over its cell do. Either is listed as rerouted for access, and
+# the router runs again.
+proc route_changed {block changed_name route_args} {
+  upvar $changed_name changed
+  for {set attempt 1} {1} {incr attempt} {
+    set start [clock seconds]
+    set held [hold_nets $block $changed]
+    utl::report "ECO: routing [dict size $changed] nets, [expr {[llength $held] / 2}] held\
+      in [expr {[clock seconds] - $start}] s"
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    release_nets $held
+    utl::report "ECO: detailed route [expr {[clock seconds] - $start}] s"
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$pins eq "" || $attempt == 3} {
+      error "ECO: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {![dict exists $changed [$net getName]]} {
+        set blocking [list $net]
+      } else {
+        set blocking [nets_over [$inst getBBox] $block $changed]
+      }
+      foreach net $blocking {
+        dict set changed [$net getName] access
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        utl::report "ECO: $pin has no access point, [$net getName] is routed again"
+      }
+    }
+  }
+  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+  if {$violations eq "" || $violations != 0} {
+    error "ECO: detailed route left '$violations' violations"
+  }
+}
+
+# routed database
+set start [clock seconds]
+set route_nets [snapshot $block]
+write_wiring $route_nets $eco_dir/wiring_route.txt
+utl::report "ECO: [dict size $route_nets] nets recorded in [expr {[clock seconds] - $start}] s"
+
+# edits
+remove_fillers
+set route_cells {}
+foreach inst [$block getInsts] {
+  dict set route_cells [$inst getName] [cell_place $inst]
+}
+# The ECO's commands run in a procedure of their own, so that their variables stay apart from the
+# driver's.
+proc apply_eco {} {
+  source $::env(ECO_SCRIPT)
+}
+global_route -start_incremental
+apply_eco
+
+# legalise the new and changed cells alone
+set eco_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $route_cells $name] || [dict get $route_cells $name] ne [cell_place $inst]} {
+    lappend eco_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::report "ECO: [llength $eco_cells] new or changed cells: [join $eco_cells { }]"
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# global route of the changed nets
+set changed {}
+mark_changed $block $route_nets changed
+global_route -end_incremental
+
+# detailed route, then antennas as in the flow's own detailed route
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+route_changed $block changed $route_args
+set iterations 0
+while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  mark_changed $block $route_nets changed
+  route_changed $block changed $route_args
+  incr iterations
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Every net outside the changed set must keep its routing. Each is compared by its whole text;
+# the report gives the CRC-32 of each changed net's routing before and after.
+set start [clock seconds]
+set eco_nets [snapshot $block]
+write_wiring $eco_nets $eco_dir/wiring_eco.txt
+set rows {}
+set outside {}
+set same 0
+dict for {name record} $eco_nets {
+  lassign $record pins wiring digest
+  set reason [expr {[dict exists $changed $name] ? [dict get $changed $name] : "-"}]
+  if {![dict exists $route_nets $name]} {
+    lappend rows [list $name $reason - [format %08x $digest] routed]
+    if {$reason eq "-"} {
+      lappend outside $name
+    }
+    continue
+  }
+  lassign [dict get $route_nets $name] route_pins route_wiring route_digest
+  set before [format %08x $route_digest]
+  if {$wiring eq $route_wiring} {
+    incr same
+    if {$reason ne "-"} {
+      lappend rows [list $name $reason $before [format %08x $digest] unchanged]
+    }
+  } elseif {$reason eq "-"} {
+    lappend outside $name
+    lappend rows [list $name outside $before [format %08x $digest] CHANGED]
+  } else {
+    lappend rows [list $name $reason $before [format %08x $digest] routed]
+  }
+}
+dict for {name reason} $changed {
+  if {$reason eq "removed"} {
+    lappend rows [list $name removed [format %08x [lindex [dict get $route_nets $name] 2]] - -]
+  }
+}
+
+set out [open $eco_dir/eco_nets.txt w]
+puts $out "ECO $::env(DESIGN_NAME): [file tail $::env(ECO_SCRIPT)] on 5_route.odb"
+puts $out "cells new or changed: [llength $eco_cells]"
+puts $out "nets: [dict size $route_nets] before, [dict size $eco_nets] after"
+foreach reason {new pins removed access} {
+  puts $out "changed set, $reason: [llength [lsearch -all [dict values $changed] $reason]]"
+}
+puts $out "nets outside the changed set whose routing changed: [llength $outside]"
+puts $out "nets whose routing is identical, opcode for opcode: $same"
+puts $out ""
+puts $out [format "%-48s %-8s %-8s %-8s %s" net reason before after routing]
+foreach row [lsort -index 0 $rows] {
+  puts $out [format "%-48s %-8s %-8s %-8s %s" {*}$row]
+}
+close $out
+
+if {$outside ne ""} {
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "ECO: [llength $outside] nets outside the changed set changed their routing:\
+    [lrange $outside 0 9]"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+utl::report "ECO: [dict size $changed] nets changed, $same identical, none other,\
+  compared in [expr {[clock seconds] - $start}] s"
