@@ -310,6 +310,22 @@ flow-check-degu_chn: $(FLOW_TOP)/placed.odb
 	  $(FLOW_CHECK) >$(FLOW_TOP)/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|  |check_floorplan)' $(FLOW_TOP)/check.log; exit $$status
 
+# The ECO stage's bad input on the routed partition: a resize, and a patch drawn over a shape of
+# a net that the ECO leaves alone. The stage's check must name that net and fail.
+.PHONY: flow-eco-case
+flow-eco-case: $(FLOW_PART)/route.odb
+	@rm -rf $(FLOW_PART)/eco_case && mkdir -p $(FLOW_PART)/eco_case
+	cp $(FLOW_PART)/route.odb $(FLOW_PART_RESULTS)/5_route.odb
+	@if $(FLOW_PART_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_case \
+	    ECO_SCRIPT=tests/cases/eco_stray_patch.tcl ECO_DIR=$(FLOW_PART)/eco_case >$(FLOW_PART)/eco_case/eco.log 2>&1; then \
+	  echo "case eco_stray_patch: the ECO passed (see $(FLOW_PART)/eco_case/eco.log)"; exit 1; \
+	elif grep -q "nets outside the changed set changed their routing" $(FLOW_PART)/eco_case/eco.log \
+	    && grep -q " outside .* CHANGED$$" $(FLOW_PART)/eco_case/eco_nets.txt; then \
+	  echo "case eco_stray_patch: fails as it must"; grep " CHANGED$$" $(FLOW_PART)/eco_case/eco_nets.txt; \
+	else \
+	  echo "case eco_stray_patch: failed without the check's verdict (see $(FLOW_PART)/eco_case/eco.log)"; exit 1; \
+	fi
+
 # Each case is a bad input on the placed partition that names the check it must fail
 # (tests/cases/flow_CHECK.tcl, sourced once the design is loaded, or flow_CHECK.sdc).
 flow-check-cases: $(FLOW_PART)/placed.odb
