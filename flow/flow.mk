@@ -6,7 +6,7 @@
 # source change and takes seconds, and synthesis then reruns only if the elaborated design differs.
 # Run from the repository root, one flow at a time.
 
-FLOW_CORES = 4
+FLOW_CORES = 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 DEGU_RTL ?= rtl/degu_pkg.sv $(filter-out rtl/degu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
