@@ -1326,9 +1326,9 @@ Sizes and margins
 Results
 -------
 
-These are the figures of the second routed build of both levels (run records r10 and r11 in
-runs/), with the first build's (r08, r09) where a row says so. Timing figures are sign-off's, with
-extracted parasitics and 5% derates, unless the row names the project's own flat check.
+These are the figures of the third routed build of both levels (run records r17 and r18 in
+runs/), with earlier builds' where a row says so. Timing figures are sign-off's, with extracted
+parasitics and 5% derates, unless the row names the project's own flat check.
 
 .. list-table::
    :header-rows: 1
@@ -1364,31 +1364,30 @@ extracted parasitics and 5% derates, unless the row names the project's own flat
        utilization 69% with the partitions counted as blocks
      - flow placement, r14
    * - partition, routed
-     - sign-off passes: setup +18.2 ps at SS, hold +9.8 ps at FF, port registers within 25.8 ps of
-       their mean, worst slew 0.252 ns, IR drop 0.75%, 21.3 mW in the workload run, 59.8%
-       utilization, SLVT 10.4% (first build: hold -6.5 ps, 64 ps port spread, 0.39 ns slew at the
-       SRAM clock gates, IR drop 1.16%)
-     - r10, sign-off of chn_part
+     - sign-off passes: setup +29.9 ps at SS, hold +0.7 ps at FF (an SRAM data input), port
+       registers within 24.3 ps of their mean, worst slew 0.259 ns, IR drop 0.53%, 21.2 mW in the
+       workload run, 59.9% utilization, SLVT 10.4% (r10: hold +9.8 ps, IR drop 0.75%)
+     - r17, sign-off of chn_part, ``make checks-slvt``
    * - top, routed
-     - setup +29.5 ps at SS, hold +1.5 ps at FF, worst slew 0.307 ns, IR drop 0.89%, 92.5 mW,
-       69.2% utilization with the partitions, SLVT 10.1%; misses: M4.W.3 inside the partitions'
-       SRAM supply vias, one clock pin at 64.4 ps of slew at TT
-     - r11, sign-off of degu_chn
+     - setup +67.1 ps at SS, hold +1.1 ps at FF (``align_strobe``), worst slew 0.297 ns, IR drop
+       0.88%, 91.9 mW, 69.2% utilization with the partitions, SLVT 9.8%; one miss, a clock pin at
+       92.0 ps of slew at TT, 112 um from its leaf buffer
+     - r18, sign-off of degu_chn, ``make checks-slvt-degu_chn``
    * - core insertion and skew, flat
-     - insertion 614.7 ps to the top's registers and 596.0 to 606.9 ps into the partitions at SS
-       (limit 595 ps); skew 66.4 to 66.6 ps within a partition (limit 80), 77.3 ps across the
-       partitions, 123.6 ps within the top's own sinks and across all core sinks (limits 80 and
-       100), where an SRAM clock arrives at 491 ps
-     - ``make checks-clocks``, r11
+     - insertion 542.9 ps to the top's registers and 467.8 to 529.1 ps into the partitions at
+       SS (limit 595 ps, aim 560 ps); skew 47.0 to 47.1 ps within a partition (limit 80), 61.3 ps
+       across the partitions, 68.7 ps within the top (limit 80) and 75.1 ps across all core sinks
+       (limit 100). r11 had 614.7 ps and 123.6 ps.
+     - ``make checks-clocks``, r18
    * - lane and hclk insertion and skew, flat
-     - lanes 221 ps with at most 26.9 ps of skew, hclk 167.3 ps with 13.4 ps
+     - lanes 182.3 to 220.0 ps with at most 37.4 ps of skew, hclk 154.5 to 163.6 ps with 9.1 ps
      - same
    * - Gray pointer buses, flat
-     - bit-to-bit spread 10.7 ps at SS and 4.0 ps at FF, delay 122.8 ps and 61.9 ps
-     - ``make checks-gray``, r11
+     - bit-to-bit spread 5.0 ps at SS, delay 117.9 ps
+     - ``make checks-gray``, r18
    * - flat timing
-     - func SS setup -15.7 ps at a partition scan input; shift SS and both modes at FF pass
-     - ``make checks-flat``, r11
+     - every mode at SS and FF passes; worst setup +29.9 ps (func SS), worst hold +0.7 ps (func FF)
+     - ``make checks-flat``, r18
    * - idle standard-cell power
      - 8.44% (10.080 mW idle against 119.465 mW at full load, SRAMs left out; limit 15%)
      - ``make checks-power``, gate-level runs idle and workload on the final netlists
