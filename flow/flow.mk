@@ -123,9 +123,11 @@ FLOW_PART_RESULTS = $(FLOW_PART)/results/asap7/chn_part/base
 FLOW_PART_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/chn_part/config.mk WORK_HOME=$(FLOW_PART)
 FLOW_PART_SDC = $(wildcard constraints/chn_part/*.sdc) flow/chn_part/flow.sdc
 
-.PHONY: flow-chn_part-synth flow-chn_part-floorplan flow-chn_part-place flow-chn_part-abstract
+.PHONY: flow-chn_part-synth flow-chn_part-floorplan flow-chn_part-global_place flow-chn_part-place \
+  flow-chn_part-abstract
 flow-chn_part-synth: $(FLOW_PART)/synth.odb
 flow-chn_part-floorplan: $(FLOW_PART)/floorplan.odb
+flow-chn_part-global_place: $(FLOW_PART)/global_place.odb
 flow-chn_part-place: $(FLOW_PART)/placed.odb
 flow-chn_part-abstract: $(FLOW_PART)/abstract/chn_part.lef
 
@@ -164,8 +166,17 @@ $(FLOW_PART)/place.sum: $(FLOW_PART)/floorplan.odb FORCE
 	$(call flow_sum,$@,$(FLOW_PART_ORFS),$(FLOW_PLACE_VARS),$(FLOW_PART)/floorplan.odb \
 	  flow/scripts/chn_part_channels.tcl $(FLOW_HOOKS))
 
-$(FLOW_PART)/placed.odb: $(FLOW_PART)/place.sum
-	$(call flow_timed,chn_part place,$(FLOW_PART_ORFS) clean_place >/dev/null && $(FLOW_PART_ORFS) do-place)
+# Placement is kept once after global placement, with the scan chains stitched, which is as far as
+# CI takes the partition for the top's views. Detail placement continues from that copy.
+$(FLOW_PART)/global_place.odb: $(FLOW_PART)/place.sum
+	$(call flow_timed,chn_part global place,$(FLOW_PART_ORFS) clean_place >/dev/null && \
+	  $(FLOW_PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $(FLOW_PART_RESULTS)/3_3_place_gp.odb $@
+
+$(FLOW_PART)/placed.odb: $(FLOW_PART)/global_place.odb
+	cp $< $(FLOW_PART_RESULTS)/3_3_place_gp.odb
+	$(call flow_timed,chn_part detail place,$(FLOW_PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place \
+	  do-3_place.sdc)
 	cp $(FLOW_PART_RESULTS)/3_place.odb $@
 
 $(eval $(call flow_back_end,chn_part,$(FLOW_PART_ORFS),$(FLOW_PART_RESULTS),$(FLOW_PART_SDC)))
@@ -181,8 +192,9 @@ flow-chn_part-paths: $(FLOW_PART)/placed.odb
 # The top reads the partition through an abstract LEF and one timing view per corner, each
 # corner written in a session of its own. The views come from the routed partition with its
 # extracted parasitics and built clock tree, so that the top's tree balances against the real
-# insertion delay. FLOW_PART_VIEWS = placed writes them from the placed partition with estimated
-# parasitics and ideal clocks instead, which is enough to synthesize and place the top.
+# insertion delay. FLOW_PART_VIEWS = placed, or global_place as in CI, writes them from the placed
+# partition with estimated parasitics and ideal clocks instead, which is enough to synthesize and
+# place the top.
 FLOW_PART_VIEWS ?= final
 FLOW_PART_VIEW_DB = $(FLOW_PART)/$(FLOW_PART_VIEWS).odb
 FLOW_PART_VIEW_SPEF = $(if $(filter final,$(FLOW_PART_VIEWS)),$(FLOW_PART)/final.spef)
@@ -281,24 +293,31 @@ flow-check-degu_chn: $(FLOW_TOP)/placed.odb
 	  grep -E '^(PASS|FAIL|  |check_floorplan)' $(FLOW_TOP)/check.log; exit $$status
 
 # Each case is a bad input on the placed partition that names the check it must fail
-# (tests/cases/flow_CHECK.tcl, sourced once the design is loaded, or flow_CHECK.sdc).
-flow-check-cases: $(FLOW_PART)/placed.odb
+# (tests/cases/flow_CHECK.tcl, sourced once the design is loaded, or flow_CHECK.sdc). The cases are
+# targets of their own, so that make -j runs them side by side; each writes its verdict, and
+# flow-check-cases counts them.
+FLOW_CASE_CHECKS = $(patsubst tests/cases/flow_%,%,$(basename $(FLOW_CASES)))
+FLOW_CASE_TARGETS = $(addprefix flow-case-,$(FLOW_CASE_CHECKS))
+
+.PHONY: $(FLOW_CASE_TARGETS)
+$(FLOW_CASE_TARGETS): flow-case-%: $(FLOW_PART)/placed.odb
 	@mkdir -p $(FLOW_PART)/cases
-	@passed=0; failed=0; \
-	for case in $(FLOW_CASES); do \
-	  check=$$(basename $$case | sed 's/^flow_//; s/\.[a-z]*$$//'); \
-	  log=$(FLOW_PART)/cases/$$check.log; \
-	  if [ "$${case##*.}" = sdc ]; then \
-	    $(call flow_check_env,chn_part) CHECK_SDC=$$case $(FLOW_CHECK) >$$log 2>&1; \
-	  else \
-	    $(call flow_check_env,chn_part) CHECK_SDC=constraints/chn_part/func.sdc CHECK_CASE=$$case \
-	      $(FLOW_CHECK) >$$log 2>&1; \
-	  fi; \
-	  status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL $$check" $$log; then \
-	    echo "case $$check: fails as it must"; passed=$$((passed+1)); \
-	  else \
-	    echo "case $$check: exit $$status without FAIL $$check (see $$log)"; failed=$$((failed+1)); \
-	  fi; \
-	done; \
+	@case=$(filter tests/cases/flow_$*.%,$(FLOW_CASES)); log=$(FLOW_PART)/cases/$*.log; \
+	rm -f $(FLOW_PART)/cases/$*.verdict; \
+	if [ "$${case##*.}" = sdc ]; then \
+	  $(call flow_check_env,chn_part) CHECK_SDC=$$case $(FLOW_CHECK) >$$log 2>&1; \
+	else \
+	  $(call flow_check_env,chn_part) CHECK_SDC=constraints/chn_part/func.sdc CHECK_CASE=$$case \
+	    $(FLOW_CHECK) >$$log 2>&1; \
+	fi; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL $*" $$log; then \
+	  echo "case $*: fails as it must" | tee $(FLOW_PART)/cases/$*.verdict; \
+	else \
+	  echo "case $*: exit $$status without FAIL $* (see $$log)" | tee $(FLOW_PART)/cases/$*.verdict; \
+	fi
+
+flow-check-cases: $(FLOW_CASE_TARGETS)
+	@passed=$$(cat $(addprefix $(FLOW_PART)/cases/,$(addsuffix .verdict,$(FLOW_CASE_CHECKS))) | grep -c "fails as it must$$"); \
+	failed=$$(( $(words $(FLOW_CASE_CHECKS)) - passed )); \
 	echo "flow cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
