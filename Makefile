@@ -70,18 +70,94 @@ unit: $(foreach u,$(UNITS),$(BUILD)/unit/$(u)/Vunit)
 signoff-bench:
 	signoff run signoff/degu_chn.toml --only lock,design,bench
 
-# continuous integration: everything that needs no routed layout
-CI_THREADS ?= 8
+# Continuous integration: everything that needs no routed layout. The parts run side by side under
+# make -k -j, each with its output in build/ci/PART.log, and the last line counts the parts that
+# passed. A part after a failed one does not run and counts as failed. Each part's own make runs
+# with -S, so that it stops at its first error as when run by hand. Thread counts are set for 15
+# cores: the mutants take 8 while the partition's flow runs on up to 4.
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 14
+CI_MUTANT_THREADS ?= 8
+CI_PARTS = model-test unit signoff-design signoff-bench signoff-mutants signoff-coverage checks-rtl \
+  flow-global_place flow-place flow-top-synth flow-check flow-cases early-chn_part early-degu_chn checks-placed
+
+comma := ,
+
+# Sign-off runs without the make flags of CI, so that its own builds keep their -j and stay off the
+# CI jobserver.
+CI_SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
+
+# $(call ci_part,NAME,COMMANDS)
+define ci_part
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); ( $(2) ) >$(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then verdict=passed; else verdict="FAILED, exit $$status"; fi; \
+	  echo "ci $(1): $$verdict after $$(( $$(date +%s) - start )) s" | tee $(CI_DIR)/$(1).verdict; \
+	  exit $$status
+endef
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) unit THREADS=$(CI_THREADS)
-	signoff run signoff/degu_chn.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) flow-chn_part-place flow-degu_chn-synth FLOW_PART_VIEWS=placed
-	$(MAKE) flow-check-chn_part flow-check-cases
-	signoff run signoff/chn_part.toml --early build/chn_part/placed.odb
-	signoff run signoff/degu_chn.toml --early build/degu_chn/synth.v
-	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
-	@echo "ci: 8 passed, 0 failed"
+	@rm -rf $(CI_DIR)
+	@$(MAKE) -k -j$(CI_JOBS) --no-print-directory $(addprefix ci-,$(CI_PARTS)); \
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  if grep -q ": passed after" $(CI_DIR)/$$part.verdict 2>/dev/null; then passed=$$((passed+1)); continue; fi; \
+	  failed=$$((failed+1)); \
+	  if [ -f $(CI_DIR)/$$part.log ]; then echo "== $$part, end of $(CI_DIR)/$$part.log"; tail -n 20 $(CI_DIR)/$$part.log; \
+	  else echo "== $$part: not run, since a part it needs failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+
+# sources alone
+ci-model-test:
+	$(call ci_part,model-test,$(MAKE) -S model-test)
+
+ci-unit:
+	$(call ci_part,unit,$(MAKE) -S unit THREADS=2)
+
+ci-signoff-design:
+	$(call ci_part,signoff-design,$(CI_SIGNOFF) signoff/degu_chn.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design)
+
+ci-signoff-bench:
+	$(call ci_part,signoff-bench,$(CI_SIGNOFF) signoff/degu_chn.toml --only bench -j 2 --out $(BUILD)/signoff/ci_bench)
+
+ci-signoff-mutants:
+	$(call ci_part,signoff-mutants,$(CI_SIGNOFF) signoff/degu_chn.toml --only mutants -j $(CI_MUTANT_THREADS) --out $(BUILD)/signoff/ci_mutants)
+
+ci-signoff-coverage:
+	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
+
+ci-checks-rtl:
+	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad)
+
+# The partition's flow is built by one part at a time. The parts after it name the database they
+# read with -o, so that their makes do not walk the flow's stages while another part builds them.
+ci-flow-global_place:
+	$(call ci_part,flow-global_place,$(MAKE) -S flow-chn_part-global_place)
+
+ci-flow-place: ci-flow-global_place
+	$(call ci_part,flow-place,$(MAKE) -S flow-chn_part-place)
+
+ci-flow-top-synth: ci-flow-global_place
+	$(call ci_part,flow-top-synth,$(MAKE) -S -o $(FLOW_PART)/global_place.odb flow-degu_chn-synth FLOW_PART_VIEWS=global_place)
+
+ci-early-chn_part: ci-flow-global_place
+	$(call ci_part,early-chn_part,$(CI_SIGNOFF) signoff/chn_part.toml --early $(FLOW_PART)/global_place.odb -j 2)
+
+ci-early-degu_chn: ci-flow-top-synth
+	$(call ci_part,early-degu_chn,$(CI_SIGNOFF) signoff/degu_chn.toml --early $(FLOW_TOP)/synth.v -j 2)
+
+# the floorplan check reads legal cells: halos and overlaps are settled by detail placement
+ci-flow-check: ci-flow-place
+	$(call ci_part,flow-check,$(MAKE) -S -o $(FLOW_PART)/placed.odb flow-check-chn_part)
+
+ci-flow-cases: ci-flow-place
+	$(call ci_part,flow-cases,$(MAKE) -S -o $(FLOW_PART)/placed.odb flow-check-cases)
+
+ci-checks-placed: ci-flow-place
+	$(call ci_part,checks-placed,$(MAKE) -S checks-slvt checks-scan checks-slvt-bad checks-scan-bad)
 
 # hand-off views of both levels: GDS, abstract LEF and Liberty per corner, netlist, parasitics and
 # constraints
