@@ -10,7 +10,9 @@ FLOW_CORES = 4
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 DEGU_RTL ?= rtl/degu_pkg.sv $(filter-out rtl/degu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
+# The flow's make gets -j1, since it names the steps of a stage as goals of one make, which would
+# start them side by side under a parallel make's jobserver.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'DEGU_RTL=$(DEGU_RTL)'
 FLOW_SUM = flow/scripts/content_sum.sh
 FLOW_TIMES = build/flow_times.log
