@@ -713,7 +713,8 @@ foreach sdc $::env(CHECK_SDC) {
 
   set problems {}
   estimate_parasitics -placement
-  set report [file join [file dirname $::env(CHECK_DB)] check_setup.txt]
+  # The report file carries the process id, since the bad cases run side by side on one database.
+  set report [file join [file dirname $::env(CHECK_DB)] check_setup_[pid].txt]
   check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks > $report
   # OpenSTA counts an endpoint that only a maximum delay bounds, such as a partition's raw reset
   # pin with its arrival unclocked, as unconstrained. Such a pin passes once a path to it is seen
