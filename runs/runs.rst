@@ -157,3 +157,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - 49,762 (69%)
      - r14_degu_chn_scan_ports.rst
+   * - r15
+     - both
+     - make ci, clean clones of f061718 and af80e03 (partition through detail placement, top synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r15_ci_parallel.rst

@@ -114,18 +114,46 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the unit benches, `signoff run signoff/degu_chn.toml --only
-lock,design,bench,mutants,coverage`, the flow of `chn_part` through placement with the floorplan
-and scan check and its bad inputs, the top's synthesis, `signoff run --early` on both levels, and
-the project's own checks (four-state reset, SLVT share and utilization, scan shift). CI takes
-about an hour on 8 cores. Other targets:
+It runs the parts below side by side under `make -k -j14`, each with its output in
+build/ci/PART.log and one line with its verdict and time. A part that fails, or that cannot start
+because a part it needs has failed, fails CI, and the last line counts the parts that passed
+(`ci: 15 passed, 0 failed`). The thread counts are set for 15 cores.
+
+| part | what it runs | starts after |
+|---|---|---|
+| model-test | the model's pytest suite | |
+| unit | the unit benches | |
+| signoff-design | `signoff run signoff/degu_chn.toml --only lock,design` | |
+| signoff-bench, signoff-mutants, signoff-coverage | one `signoff run --only` each, in build/signoff/ci_GROUP, the mutants on 8 cores | |
+| checks-rtl | the four-state reset check and its bad input | |
+| flow-global_place | `chn_part` from RTL through global placement, with the scan chains stitched | |
+| flow-place | detail placement of `chn_part` | flow-global_place |
+| flow-top-synth | the partition's views from its global placement, then the top's synthesis | flow-global_place |
+| early-chn_part | `signoff run --early` on the partition's global placement | flow-global_place |
+| early-degu_chn | `signoff run --early` on the top's synthesized netlist | flow-top-synth |
+| flow-check, flow-cases | the floorplan, scan and constraint check of the placed partition, and its eleven bad inputs | flow-place |
+| checks-placed | SLVT share and utilization, scan shift, and their bad inputs | flow-place |
+
+The lock check has nothing to compare in a plain checkout, and a run of it alone judges nothing
+and fails, so it runs with design. The floorplan check needs detail placement because it judges
+legal cells: on the global placement 384 cells lie inside the macros' halos, 31,826 cells are off
+their sites, and 2,512 supply pins of the port and scan buffers are not yet connected.
+
+From a clean clone of commit af80e03 with an empty build folder, `.ci/run` took 15.2 minutes
+(910 s) on this 15-core machine, while other flows held its 1-minute load at 17 to 31 (mean 22.6).
+The previous CI, one step after another, took 25.6 minutes from a clean clone of f061718 at a
+mean load of 2.6. The partition's flow sets the time, since the floorplan check and its bad
+inputs wait for its detail placement. Each part's time is in
+[runs/r15_ci_parallel.rst](runs/r15_ci_parallel.rst).
+
+Other targets:
 
 | target | what it does |
 |---|---|
 | `make sim` | builds the top-level bench with Verilator and runs every run of design.json |
 | `make unit` | unit benches of the FFT, FIR, reorder and equalizer |
 | `make model-test` | the model's pytest suite, which also regenerates the committed vectors |
-| `make flow-LEVEL-STAGE` | the flow of `chn_part` or `degu_chn` through `synth`, `floorplan`, `place`, `cts`, `grt`, `route` or `final` |
+| `make flow-LEVEL-STAGE` | the flow of `chn_part` or `degu_chn` through `synth`, `floorplan`, `place`, `cts`, `grt`, `route` or `final`, and of `chn_part` through `global_place` |
 | `make` (`make handoff`) | both levels to GDS, and the hand-off views in build/handoff/: GDS, abstract LEF, Liberty for the slow, fast and typical corners, netlist, SPEF and SDC |
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
 | `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
@@ -146,4 +174,5 @@ The project's own checks, each seen to fail on its bad input:
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
 the default); views from the placed partition carry an unbuffered clock net's 13.9 ns as the
-clock tree path (r07) and serve only the top's synthesis and placement, as in CI.
+clock tree path (r07) and serve only the top's synthesis and placement. CI takes them from the
+partition's global placement (`FLOW_PART_VIEWS = global_place`).
