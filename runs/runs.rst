@@ -197,3 +197,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 in 150 of 748 windows
      - 1,259 cells, 73,442 die
      - r18_degu_chn_new_clock_tree.rst
+   * - r20
+     - both
+     - make ci, clean clones of f061718 and af80e03 (partition through detail placement, top synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_ci_parallel.rst
