@@ -78,6 +78,7 @@ signoff-bench:
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 14
 CI_MUTANT_THREADS ?= 8
+CI_FLOW_CORES ?= 4
 CI_PARTS = model-test unit signoff-design signoff-bench signoff-mutants signoff-coverage checks-rtl \
   flow-global_place flow-place flow-top-synth flow-check flow-cases early-chn_part early-degu_chn checks-placed
 
@@ -135,13 +136,13 @@ ci-checks-rtl:
 # The partition's flow is built by one part at a time. The parts after it name the database they
 # read with -o, so that their makes do not walk the flow's stages while another part builds them.
 ci-flow-global_place:
-	$(call ci_part,flow-global_place,$(MAKE) -S flow-chn_part-global_place)
+	$(call ci_part,flow-global_place,$(MAKE) -S flow-chn_part-global_place FLOW_CORES=$(CI_FLOW_CORES))
 
 ci-flow-place: ci-flow-global_place
-	$(call ci_part,flow-place,$(MAKE) -S flow-chn_part-place)
+	$(call ci_part,flow-place,$(MAKE) -S flow-chn_part-place FLOW_CORES=$(CI_FLOW_CORES))
 
 ci-flow-top-synth: ci-flow-global_place
-	$(call ci_part,flow-top-synth,$(MAKE) -S -o $(FLOW_PART)/global_place.odb flow-degu_chn-synth FLOW_PART_VIEWS=global_place)
+	$(call ci_part,flow-top-synth,$(MAKE) -S -o $(FLOW_PART)/global_place.odb flow-degu_chn-synth FLOW_PART_VIEWS=global_place FLOW_CORES=$(CI_FLOW_CORES))
 
 ci-early-chn_part: ci-flow-global_place
 	$(call ci_part,early-chn_part,$(CI_SIGNOFF) signoff/chn_part.toml --early $(FLOW_PART)/global_place.odb -j 2)
