@@ -139,5 +139,18 @@ Flat checks
      - 5.0 ps at SS, delay 117.9 ps (limits 150 ps and 800 ps)
 
 The func SS miss of r11 at ``scan_in[15]`` is gone, since the scan ports now stand beside their
-chains (r14). Not run on r18: the top's scan shift simulation, the idle power ratio and the
-SLVT share. They run in the release build.
+chains (r14).
+
+The remaining own checks ran on the same databases (``make -k checks-xcheck checks-slvt
+checks-slvt-degu_chn checks-scan checks-scan-degu_chn checks-power checks-bad checks-flat-bad
+checks-power-bad``) and all pass: no control output unknown after reset, SLVT 10.4% and 9.8%,
+utilization 59.9% and 69.2%, scan shift through 4 partition chains (5,100 flops) and 19 top
+chains (22,021 flops), and idle power 7.80% of full load (9.309 mW against 119.388 mW). Every bad
+input fails as it must. With the design now inside the clock limits, the clock check's bad input
+(600 fF on partition 3's clock pin) fails items that the design passes:
+
+::
+
+    FAIL clock_tree degu_chn func slow: core_clk insertion in u_part3 1471.2 ps, limit 595 ps
+    FAIL clock_tree degu_chn func slow: core_clk skew across the partitions and the top's own sinks 997.0 ps, limit 100 ps
+    bad case clock_detour: fails as it must
