@@ -207,3 +207,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - n/a
      - r20_ci_parallel.rst
+   * - r19
+     - degu_chn
+     - ECO on r18's routed top, then sign-off: clock slew mended, 27 shorts from the ECO's route
+     - as r18
+     - as r18
+     - as r18
+     - 0
+     - 27 shorts
+     - as r18
+     - r19_degu_chn_eco.rst

@@ -17,32 +17,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The partition `chn_part` passes its whole sign-off run
-(`SIGNOFF PASS chn_part: 27 passed`, [runs/r10_chn_part_closed.rst](runs/r10_chn_part_closed.rst)),
-though the top's run found a DRC rule broken inside it that its own sampled run did not meet (see
-below). The top `degu_chn`, rebuilt on that partition, ends `SIGNOFF FAIL: 25 passed; failed: drc,
-clocks; open: equiv, rtl` ([runs/r11_degu_chn_closed.rst](runs/r11_degu_chn_closed.rst)): setup,
-hold, slew, IR drop, power, bench, gate-level simulation, mutants, coverage, crossings, LVS and the
-levels check pass, and the misses stand in [signoff/pending](signoff/pending) with their figures:
-
-- drc: M4.W.3 at the vias between the partition's 0.216 um M5 straps and its SRAMs' M4 supply pins
-  (528 markers in the sampled windows, all inside the partitions). The fix, 0.12 um straps at
-  half the pitch (2.7 um), whose vias are those of r08, is commit 5e6dbd2; it has reached global
-  route in a trial (r13) and is taken back out of the build until it is routed and signed off, so
-  the build stays the one of r10 and r11.
-- clocks: one clock pin of the top at 64.4 ps of slew at TT against 60 ps, a register 63 um from
-  its leaf buffer.
-- equiv and rtl: four partition scan inputs at the top that the command cannot list as rewired by
-  scan (a 'tool:' row; the top's scan shift simulation stands in). The lane port registers now
-  trail each partition's lane chain, so scan rewires top ports alone and every partition input is
-  wired as in RTL. The rows stay until a routed top is signed off with this order.
-
-The project's own flat clock check and flat timing still miss their targets (the table). The
-flat timing miss is at a scan port 290 um from its partition. The scan ports now stand beside
-their partitions, which lifts the worst func setup slack at a scan port in the placed top from
--24.8 ps to +132.3 ps at SS; the flat figure awaits a routed top.
-`make signoff` has run once from a clean checkout of commit bb214f2, before these fixes, and built
-and checked both levels in 4.2 hours ([runs/r12_clean_make_signoff.rst](runs/r12_clean_make_signoff.rst)).
+Both levels were rebuilt with a new core clock tree on the 2.7 um M5 partition grid. The
+partition passes its whole sign-off run (`SIGNOFF PASS chn_part: 28 passed`,
+[runs/r17_chn_part_new_clock_tree.rst](runs/r17_chn_part_new_clock_tree.rst)). The top built on
+it (r18) passed every check but one clock pin slew, a register left 112 um from its leaf. The
+routed-database ECO stage mended that pin but its reroute shorted against neighbouring wires (r19,
+[runs/r19_degu_chn_eco.rst](runs/r19_degu_chn_eco.rst)), so such pins now move to a nearer leaf
+before global routing. Every project check
+passes on r18: flat timing in both modes at SS and FF, the flat clock check (core insertion 542.9
+ps against 595 ps), Gray bus spread, idle power, scan shift, four-state reset and the SLVT share.
+The release section below says which clean `make signoff` run these figures were repeated in.
 
 The RTL is frozen at commit 034ec1d (see RTL freeze below).
 
@@ -50,51 +34,55 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 |---|---|---|---|
 | channel samples per 1000 core cycles | 2000 | 2000 | signoff bench, run workload |
 | strobe to first output, every reset and arrival phase | identical | 751 cycles at ALIGN_RELEASE = 64, identical in every run | same, runs deskew, reset_open, reset_closed, lane_errors |
-| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r10 and r11 |
-| mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 19 of 20; partition 28 of 30 / 20 of 20 | signoff mutants, r10 and r11 |
+| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r17 and r18 |
+| mutants caught (all modules / control) | 85% / 70% | pass at both levels; survivors listed under Open weaknesses | signoff mutants, r17 and r18 |
 | line and branch coverage | 90% | passes at both levels | signoff coverage |
-| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,090 routed (30,266 without buffers and ties) | r01, r10 |
-| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,349 routed (5,679 without buffers and ties) | r11 |
-| partition outline | about 139 x 62 um at 54% | 160.5 x 72.9 um, 59.8% routed | r10, `make checks-slvt` |
-| top outline, about 3:2 | about 196 x 294 um | 217.5 x 337.6 um, 69.2% with the partitions | r11, `make checks-slvt-degu_chn` |
-| setup slack at SS, every mode | 0 | partition +18.2 ps; top +29.5 ps | signoff slack, r10 and r11 |
-| hold slack at FF and TT | 0 | partition +9.8 ps; top +1.5 ps | same |
-| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.252 ns, top 0.307 ns; clock: one top pin at 64.4 ps (miss) | signoff electrical and clocks |
-| port registers around their mean clock arrival | 44 ps (core) | partition 25.8 ps, top 21.0 ps | signoff clocks |
-| SLVT share of cells | at most 25% | 10.4% partition, 10.1% top | `make checks-slvt`, r10 and r11 |
-| core insertion delay, skew | 595 ps, 100 / 80 ps | misses: insertion 614.7 ps (top's registers) and 596.0 to 606.9 ps (partitions) at SS; skew within the top 123.6 ps (an SRAM clock early), across all core sinks 123.6 ps; within each partition 66.4 to 66.6 ps and across the partitions 77.3 ps pass | `make checks-clocks`, r11 |
-| lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 221 ps, skew at most 26.9 ps; hclk 167.3 ps, skew 13.4 ps | same |
-| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 10.7 ps (SS) and 4.0 ps (FF), delay 122.8 and 61.9 ps, all four buses | `make checks-gray`, r11 |
-| flat timing across the hierarchy | 0 | miss: func SS setup -15.7 ps, scan_in[15] into a scan input of partition 3; shift at SS and both modes at FF pass | `make checks-flat`, r11 |
-| idle standard-cell power | at most 15% of full load | 8.44% (10.080 of 119.465 mW, SRAMs left out) | `make checks-power`, r11 |
-| static IR drop | 1% partition, 2% top | partition 0.75%, top 0.89% | signoff ir, r10 and r11 |
-| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn` |
+| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,239 routed (30,266 without buffers and ties) | r17 |
+| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,570 routed | r18 |
+| partition outline | 11,580 to 11,820 um^2 | 160.542 x 72.9 um (11,704 um^2), 59.9% routed | r17, `make checks-slvt` |
+| top outline | 72,700 to 74,200 um^2 | 217.542 x 337.6 um (73,442 um^2), 69.2% with the partitions | r18, `make checks-slvt-degu_chn` |
+| setup slack at SS, every mode | 0 | partition +29.9 ps; top +67.1 ps | signoff slack, r17 and r18 |
+| hold slack at FF and TT | 0 | partition +0.7 ps; top +1.1 ps (thin, see Open weaknesses) | same |
+| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.259 ns, top 0.297 ns; clock: partition 20.2 ps, top one pin at 92.0 ps in r18, mended by ECO in r19 | signoff electrical and clocks |
+| port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 15.8 ps | signoff clocks |
+| SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r17 and r18 |
+| core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 542.9 ps (top's registers) and 467.8 to 529.1 ps (partitions) at SS; skew 68.7 ps within the top, 47.0 to 47.1 ps within each partition, 61.3 ps across the partitions, 75.1 ps across all core sinks | `make checks-clocks`, r18 |
+| lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.5 to 163.6 ps, skew 9.1 ps | same |
+| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r18 |
+| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r18 |
+| idle standard-cell power | at most 15% of full load | 7.80% (9.309 of 119.388 mW, SRAMs left out) | `make checks-power`, r18 |
+| static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r17 and r18 |
+| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r18 |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates.
 
 ### Open weaknesses
 
-- The partition's own sign-off passes on 36 of its 136 DRC windows, and missed the M4.W.3
-  shapes that the top's run found in the partitions. A sampled pass of the drc check is no proof
-  that a rule holds everywhere.
-- Two of the partition's 30 mutants survive. The inverted keep bit in the second twiddle's frame
-  tracker flips on every datapath clock edge after a frame start and is sampled only four edges
-  later, so it reads as the original. The FIR's branch counter reset value only reaches idle SRAM
-  address pins, since the top always starts the broadcast at branch 0 with its first flag. Both
-  rest on this reasoning; no proof was run.
+- Hold at FF is thin at both levels: +0.7 ps at a partition SRAM data input, where the SRAM
+  clock delay after the tree puts the SRAM pins just after the register mean, and +1.1 ps at the
+  top's `align_strobe` input (r17, r18). Both pass, but the flow's own extraction reads the
+  partition's path at -2.1 ps, so a rebuild can tip it. Hold repair on extracted parasitics in
+  the ECO stage is the planned fix (design review row 21).
+- The partition's own sign-off runs the DRC deck on 36 of its 136 windows and the top's on 150
+  of 748. A sampled pass of the drc check is no proof that a rule holds everywhere.
+- Mutants survive at both levels (partition: the second twiddle's frame tracker keep bit and
+  the FIR branch counter's reset value; top: the FFT out gate's reset term and the core
+  registers' idle flag), and their tests or proofs are listed in the design review.
+- The SRAM clock delay step after the tree reports but never fails when eight buffers leave a
+  pin outside its window. The flat clock check catches that case. The SRAM write clock pins have
+  only setup and hold arcs, so neither the clock check nor sign-off's mean arrival counts them.
 - The partition's timing views have scalar arcs, so the top's sign-off takes every partition
-  input as if its slew were ideal. The 320 ps limit now in the views bounds the error; flat
-  timing reads the one remaining miss (-15.7 ps at a scan input) that the view hides.
-- No routed-database ECO stage exists yet: the r08 trial's incremental detailed route reported
-  some 315,000 violations in its first pass and was stopped. The closure of r10 and r11 came from
-  rebuilt stages instead.
-- The core clock tree stays deeper than the plan's budget (three buffer levels ahead of the
-  partition's root gate and six behind it), so insertion is 596 to 615 ps against 595 ps.
+  input as if its slew were ideal. The 320 ps limit in the views bounds the error, and flat
+  timing passes.
+- The ECO stage keeps the router off untouched nets by FIXED stand-in wires, which the router
+  does not take as obstacles: its first real use (r19) left 27 shorts, though its own comparison
+  passed. Its detailed route also works over the whole die (25 minutes for four nets). No level
+  uses it now, and it needs rework before the next ECO.
 - The own flat checks read the flow's one extracted SPEF at both corners, while sign-off extracts
   each corner itself.
-- The clock check's bad input (600 fF on a partition clock pin) fails lines that the routed
-  design already fails, so it does not show that the check can tell them apart.
 - The idle power figure comes from zero-delay, two-state activity, so glitch power is left out.
+- Insertion is counted from the input of the BUFx2 model that the constraints put on each clock
+  pin (about 45 ps into the partition's pin wire at SS), a conservative reading of "from the pin".
 
 ### RTL freeze
 
