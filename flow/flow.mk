@@ -49,6 +49,7 @@ FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_AN
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
 FLOW_ECO_VARS = LIB_FILES CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+FLOW_GRT_HOOKS_degu_chn = flow/scripts/clock_reach.tcl
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
   POST_FINAL_REPORT_TCL GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
 FLOW_PINS = flow/scripts/place_pins.tcl flow/scripts/pin_table.tcl
@@ -98,7 +99,7 @@ build/$(1)/cts.odb: build/$(1)/cts.sum
 	cp $(3)/4_cts.odb $$@
 
 build/$(1)/grt.sum: build/$(1)/cts.odb FORCE
-	$$(call flow_sum,$$@,$(2),$$(FLOW_GRT_VARS),build/$(1)/cts.odb)
+	$$(call flow_sum,$$@,$(2),$$(FLOW_GRT_VARS),build/$(1)/cts.odb $$(FLOW_GRT_HOOKS_$(1)))
 
 build/$(1)/grt.odb: build/$(1)/grt.sum
 	$$(call flow_timed,$(1) grt,$(2) clean_route >/dev/null && $(2) do-grt)

@@ -48,6 +48,9 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 # (flow/scripts/clock_trim.tcl); the rest of the top's tree balances against the partitions' views
 export CLOCK_TRIM = macros
 
+# global route: register clock pins far from their leaf move to a nearer one first
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_reach.tcl
+
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/degu_chn_channels.tcl
