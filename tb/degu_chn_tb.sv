@@ -178,14 +178,17 @@ module degu_chn_tb;
     end
   end
 
+  real hclk_half_ns;
+
   initial begin
+    hclk_half_ns = HCLK_HALF_NS;
     hclk = 1'b0;
     #(HCLK_START_NS);
     forever begin
       hclk = 1'b1;
-      #(HCLK_HALF_NS);
+      #(hclk_half_ns);
       hclk = 1'b0;
-      #(HCLK_HALF_NS);
+      #(hclk_half_ns);
     end
   end
 
@@ -2116,20 +2119,25 @@ module degu_chn_tb;
     end
   endtask
 
+  // a FIR swap issued 8 cycles into an input frame, left waiting for the next boundary
+  task automatic swap_waiting();
+    longint rel;
+    rel = now_cycle() - input_boundary(0);
+    wait_cycles(int'((FRAME_CYCLES + 8 - rel % FRAME_CYCLES) % FRAME_CYCLES));
+    u_ahb.clear();
+    u_ahb.push_write(ADDR_CMD, CMD_FIR_SWAP);
+    fork
+      bus_run(1'b0);
+    join_none
+    repeat (10) @(posedge hclk);
+  endtask
+
   // core reset: ERROR on core-side accesses while it lasts, settings back to reset values after
   task automatic reset_core(input real before_core_edge_ns, input bit during_swap);
     bit out;
-    longint rel;
     if (during_swap) begin
       // the swap waits for a frame boundary when the reset arrives and must end in ERROR
-      rel = now_cycle() - input_boundary(0);
-      wait_cycles(int'((FRAME_CYCLES + 8 - rel % FRAME_CYCLES) % FRAME_CYCLES));
-      u_ahb.clear();
-      u_ahb.push_write(ADDR_CMD, CMD_FIR_SWAP);
-      fork
-        bus_run(1'b0);
-      join_none
-      repeat (10) @(posedge hclk);
+      swap_waiting();
     end
     @(posedge core_clk);
     #(CORE_NS - before_core_edge_ns);
@@ -2206,18 +2214,9 @@ module degu_chn_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'hFFFF_F0FF, "STATUS after strobes in IDLE");
   endtask
 
-  // The shortest core reset, between two core edges, while a FIR swap waits for its frame
-  // boundary: the swap ends in ERROR and is never carried out after the reset.
-  task automatic reset_core_short(input real after_core_edge_ns);
-    longint rel;
-    rel = now_cycle() - input_boundary(0);
-    wait_cycles(int'((FRAME_CYCLES + 8 - rel % FRAME_CYCLES) % FRAME_CYCLES));
-    u_ahb.clear();
-    u_ahb.push_write(ADDR_CMD, CMD_FIR_SWAP);
-    fork
-      bus_run(1'b0);
-    join_none
-    repeat (10) @(posedge hclk);
+  // a core reset pulse of 0.3 ns between two core edges, which the bus access in flight must
+  // see as ERROR
+  task automatic core_reset_pulse(input real after_core_edge_ns, input string what);
     @(posedge core_clk);
     #(after_core_edge_ns);
     alignment_lost(8);
@@ -2234,12 +2233,52 @@ module degu_chn_tb;
       @(posedge hclk);
     end
     if (u_ahb.q_resp[0] != RESP_ERROR) begin
-      fail($sformatf("FIR swap waiting during a short core reset ended with %s, expected ERROR",
-                     resp_name(u_ahb.q_resp[0])));
+      fail($sformatf("%s ended with %s, expected ERROR", what, resp_name(u_ahb.q_resp[0])));
     end
+  endtask
+
+  // The shortest core reset, between two core edges, while a FIR swap waits for its frame
+  // boundary: the swap ends in ERROR and is never carried out after the reset.
+  task automatic reset_core_short(input real after_core_edge_ns);
+    swap_waiting();
+    core_reset_pulse(after_core_edge_ns, "FIR swap waiting during a short core reset");
     wait_core_out_of_reset();
     wait_cycles(2 * FRAME_CYCLES);
     reg_check(ADDR_STATUS, 32'h0, 32'hFFFF_F0FF, "STATUS after a short core reset that met a waiting swap");
+  endtask
+
+  // The shortest core reset while a core-side write waits with its request raised. In zero-delay
+  // simulation at 500 MHz the abort lowers the request before the core leaves reset, but the
+  // 800 ps crossing budget and a late synchronizer can delay it past that point in silicon. hclk
+  // runs at 250 MHz here to give that order, so the request is still high when the core leaves
+  // reset, and the core must not execute it.
+  task automatic reset_core_pending();
+    logic [31:0] release_value;
+    @(posedge hclk);
+    hclk_half_ns = 2.0;
+    repeat (2) @(posedge hclk);
+    u_ahb.clear();
+    u_ahb.push_write(ADDR_RELEASE, 32'd300);
+    fork
+      bus_run(1'b0);
+    join_none
+
+    // address phase, data phase, then the request rises
+    repeat (3) @(posedge hclk);
+    core_reset_pulse(0.3, "ALIGN_RELEASE write with its request raised at a short core reset");
+    @(posedge hclk);
+    hclk_half_ns = HCLK_HALF_NS;
+
+    // the abandoned write never takes effect, and the next access is served
+    wait_core_out_of_reset();
+    wait_cycles(40);
+    reg_check(ADDR_RELEASE, 32'(RELEASE_RESET), 32'hFFFF_FFFF, "ALIGN_RELEASE after a write pending across a core reset");
+    reg_write(ADDR_RELEASE, 32'd301);
+    reg_read(ADDR_RELEASE, release_value);
+    if (release_value != 32'd301) begin
+      fail($sformatf("ALIGN_RELEASE reads 0x%08h after the first write behind a core reset, expected 301", release_value));
+    end
+    reg_write(ADDR_RELEASE, 32'(RELEASE_RESET));
   endtask
 
   // hresetn alone: the hclk side restarts, the core and its settings run on
@@ -3329,6 +3368,9 @@ module degu_chn_tb;
     end
     reg_write(ADDR_RELEASE, 32'(RELEASE_RESET));
     reg_write(ADDR_CAP_CFG, 32'h0);
+
+    // a write still pending when the core leaves reset
+    reset_core_pending();
 
     // hclk side reset with an access in its first cycle
     reset_host();
