@@ -81,7 +81,8 @@ ci:
 	signoff run signoff/chn_part.toml --early build/chn_part/placed.odb
 	signoff run signoff/degu_chn.toml --early build/degu_chn/synth.v
 	$(MAKE) checks-xcheck checks-slvt checks-scan checks-bad
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) proofs proofs-bad
+	@echo "ci: 9 passed, 0 failed"
 
 # hand-off views of both levels: GDS, abstract LEF and Liberty per corner, netlist, parasitics and
 # constraints
@@ -137,3 +138,4 @@ clean:
 -include checks/checks.mk
 -include checks/flat.mk
 -include checks/power.mk
+include tests/formal/proofs.mk
