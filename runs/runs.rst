@@ -157,3 +157,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - 49,762 (69%)
      - r14_degu_chn_scan_ports.rst
+   * - r17
+     - both
+     - RTL bench, mutants and their proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r17_mutant_survivors.rst

@@ -51,7 +51,7 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 | channel samples per 1000 core cycles | 2000 | 2000 | signoff bench, run workload |
 | strobe to first output, every reset and arrival phase | identical | 751 cycles at ALIGN_RELEASE = 64, identical in every run | same, runs deskew, reset_open, reset_closed, lane_errors |
 | bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r10 and r11 |
-| mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 19 of 20; partition 28 of 30 / 20 of 20 | signoff mutants, r10 and r11 |
+| mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 20 of 20; partition 28 of 30 / 20 of 20; the three survivors proved unobservable | signoff mutants and `make proofs`, r17 |
 | line and branch coverage | 90% | passes at both levels | signoff coverage |
 | partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,090 routed (30,266 without buffers and ties) | r01, r10 |
 | top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,349 routed (5,679 without buffers and ties) | r11 |
@@ -77,11 +77,14 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
 - The partition's own sign-off passes on 36 of its 136 DRC windows, and missed the M4.W.3
   shapes that the top's run found in the partitions. A sampled pass of the drc check is no proof
   that a rule holds everywhere.
-- Two of the partition's 30 mutants survive. The inverted keep bit in the second twiddle's frame
-  tracker flips on every datapath clock edge after a frame start and is sampled only four edges
-  later, so it reads as the original. The FIR's branch counter reset value only reaches idle SRAM
-  address pins, since the top always starts the broadcast at branch 0 with its first flag. Both
-  rest on this reasoning; no proof was run.
+- Three mutants survive the sign-off's check, two in the partition and one at the top, because
+  its own proof does not decide them in time. `make proofs` shows each unobservable (r17), but
+  the FIR branch counter's proof assumes that the first sample after reset carries the first
+  flag, which the top's broadcast gives and no proof at the top confirms.
+- The test that catches the top's `idle_seen` mutant runs hclk at 250 MHz, to stand in for the
+  crossing delays that zero-delay simulation leaves out. A core-side write whose request reaches
+  the core only after a short core reset ends in ERROR and still takes effect. The interface
+  allows this, but software cannot tell from the ERROR that the write was dropped (r17).
 - The partition's timing views have scalar arcs, so the top's sign-off takes every partition
   input as if its slew were ideal. The 320 ps limit now in the views bounds the error; flat
   timing reads the one remaining miss (-15.7 ps at a scan input) that the view hides.
@@ -106,8 +109,9 @@ reason.
 ## Building and testing
 
 The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, the ASAP7 kit, and the installed sign-off
-command `signoff`, which is the project's sign-off and is not part of this repository.
+Yosys with `read_slang`, SymbiYosys with ABC, Verilator 5, Icarus Verilog 13, the ASAP7 kit, and
+the installed sign-off command `signoff`, which is the project's sign-off and is not part of this
+repository.
 `.ci/run` installs the Debian packages it adds (pytest, make, bc).
 
 The test command is
@@ -117,8 +121,8 @@ The test command is
 It runs the reference model's tests, the unit benches, `signoff run signoff/degu_chn.toml --only
 lock,design,bench,mutants,coverage`, the flow of `chn_part` through placement with the floorplan
 and scan check and its bad inputs, the top's synthesis, `signoff run --early` on both levels, and
-the project's own checks (four-state reset, SLVT share and utilization, scan shift). CI takes
-about an hour on 8 cores. Other targets:
+the project's own checks (four-state reset, SLVT share and utilization, scan shift) and the
+mutant equivalence proofs. CI takes about an hour on 8 cores. Other targets:
 
 | target | what it does |
 |---|---|
@@ -130,6 +134,7 @@ about an hour on 8 cores. Other targets:
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
 | `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
+| `make proofs`, `make proofs-bad` | sby proofs that three surviving mutants change no output of their partition, and the same harnesses on visible mutants |
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -142,6 +147,7 @@ The project's own checks, each seen to fail on its bad input:
 | core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
+| mutants that no port shows | `proofs` | a visible mutant for each harness, from tests/formal/mutants.py |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
