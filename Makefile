@@ -80,7 +80,8 @@ CI_JOBS ?= 14
 CI_MUTANT_THREADS ?= 8
 CI_FLOW_CORES ?= 4
 CI_PARTS = model-test unit signoff-design signoff-bench signoff-mutants signoff-coverage checks-rtl \
-  flow-global_place flow-place flow-top-synth flow-check flow-cases early-chn_part early-degu_chn checks-placed
+  flow-global_place flow-place flow-top-synth flow-check flow-cases early-chn_part early-degu_chn checks-placed \
+  proofs
 
 comma := ,
 
@@ -132,6 +133,9 @@ ci-signoff-coverage:
 
 ci-checks-rtl:
 	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad)
+
+ci-proofs:
+	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)
 
 # The partition's flow is built by one part at a time. The parts after it name the database they
 # read with -o, so that their makes do not walk the flow's stages while another part builds them.
@@ -189,6 +193,7 @@ clean:
 -include checks/flat.mk
 -include flow/handoff.mk
 -include checks/power.mk
+-include tests/formal/proofs.mk
 
 # layout pictures of the routed levels for runs/ and the README (grid and signal nets hidden)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_picture.tcl

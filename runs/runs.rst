@@ -217,3 +217,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 27 shorts
      - as r18
      - r19_degu_chn_eco.rst
+   * - r22
+     - both
+     - RTL bench, mutants and their proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_mutant_survivors.rst

@@ -35,7 +35,7 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 | channel samples per 1000 core cycles | 2000 | 2000 | signoff bench, run workload |
 | strobe to first output, every reset and arrival phase | identical | 751 cycles at ALIGN_RELEASE = 64, identical in every run | same, runs deskew, reset_open, reset_closed, lane_errors |
 | bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r17 and r18 |
-| mutants caught (all modules / control) | 85% / 70% | pass at both levels; survivors listed under Open weaknesses | signoff mutants, r17 and r18 |
+| mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 20 of 20; partition 28 of 30 / 20 of 20; the three survivors proved unobservable | signoff mutants and `make proofs`, r22 |
 | line and branch coverage | 90% | passes at both levels | signoff coverage |
 | partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,239 routed (30,266 without buffers and ties) | r17 |
 | top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,570 routed | r18 |
@@ -65,9 +65,15 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
   the ECO stage is the planned fix (design review row 21).
 - The partition's own sign-off runs the DRC deck on 36 of its 136 windows and the top's on 150
   of 748. A sampled pass of the drc check is no proof that a rule holds everywhere.
-- Mutants survive at both levels (partition: the second twiddle's frame tracker keep bit and
-  the FIR branch counter's reset value; top: the FFT out gate's reset term and the core
-  registers' idle flag), and their tests or proofs are listed in the design review.
+- Three mutants survive the sign-off's check, two in the partition and one at the top, because
+  its own proof does not decide them in time. `make proofs` shows each unobservable (r22), but
+  the FIR branch counter's proof assumes that the first sample after reset carries the first
+  flag, which the top's broadcast gives and no proof at the top confirms.
+- The test that catches the top's `idle_seen` mutant runs hclk at 250 MHz, to stand in for the
+  crossing delays that zero-delay simulation leaves out. A core-side write whose request reaches
+  the core only after a short core reset ends in ERROR and still takes effect. The interface
+  allows this, but software cannot tell from the ERROR that the write was dropped (r22).
+
 - The SRAM clock delay step after the tree reports but never fails when eight buffers leave a
   pin outside its window. The flat clock check catches that case. The SRAM write clock pins have
   only setup and hold arcs, so neither the clock check nor sign-off's mean arrival counts them.
@@ -94,8 +100,9 @@ reason.
 ## Building and testing
 
 The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, the ASAP7 kit, and the installed sign-off
-command `signoff`, which is the project's sign-off and is not part of this repository.
+Yosys with `read_slang`, SymbiYosys with ABC, Verilator 5, Icarus Verilog 13, the ASAP7 kit, and
+the installed sign-off command `signoff`, which is the project's sign-off and is not part of this
+repository.
 `.ci/run` installs the Debian packages it adds (pytest, make, bc).
 
 The test command is
@@ -105,7 +112,7 @@ The test command is
 It runs the parts below side by side under `make -k -j14`, each with its output in
 build/ci/PART.log and one line with its verdict and time. A part that fails, or that cannot start
 because a part it needs has failed, fails CI, and the last line counts the parts that passed
-(`ci: 15 passed, 0 failed`). The thread counts are set for 15 cores.
+(`ci: 16 passed, 0 failed`). The thread counts are set for 15 cores.
 
 | part | what it runs | starts after |
 |---|---|---|
@@ -121,6 +128,7 @@ because a part it needs has failed, fails CI, and the last line counts the parts
 | early-degu_chn | `signoff run --early` on the top's synthesized netlist | flow-top-synth |
 | flow-check, flow-cases | the floorplan, scan and constraint check of the placed partition, and its eleven bad inputs | flow-place |
 | checks-placed | SLVT share and utilization, scan shift, and their bad inputs | flow-place |
+| proofs | the equivalence proofs of the mutants that no port shows, and their bad inputs | |
 
 The lock check has nothing to compare in a plain checkout, and a run of it alone judges nothing
 and fails, so it runs with design. The floorplan check needs detail placement because it judges
@@ -148,6 +156,7 @@ Other targets:
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
 | `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
+| `make proofs`, `make proofs-bad` | sby proofs that three surviving mutants change no output of their partition, and the same harnesses on visible mutants |
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -161,6 +170,7 @@ The project's own checks, each seen to fail on its bad input:
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
 | hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
+| mutants that no port shows | `proofs` | a visible mutant for each harness, from tests/formal/mutants.py |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
