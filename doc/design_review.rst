@@ -23,7 +23,8 @@ says what must show it.
    * - bench (``signoff run --only bench``)
      - all 11 runs pass
    * - mutants (``signoff run --only mutants``)
-     - 29 of 30 caught over all modules, 19 of 20 in the control logic
+     - top 29 of 30 caught over all modules and 20 of 20 in the control logic, partition 28 of 30
+       and 20 of 20 (r22); the three survivors are shown unobservable by ``make proofs``
    * - coverage (``signoff run --only coverage``)
      - passes
 
