@@ -132,10 +132,16 @@ the spread of that arrival over the sinks named.
      - 139.0 to 175.4 ps, mean 166.7 ps
      - 36.4 ps
      - same
-   * - every clock of the signed-off release build
-     - **not yet measured**
-     - **not yet measured**
-     - ``degu_chn.clocks.txt`` of that build
+   * - ``core_clk``, release 1.0
+     - 467.1 to 536.1 ps, mean 507.6 ps (273.5 to 327.8 ps at FF); the top's own registers 473.0
+       to 536.1 ps
+     - 47.0 to 47.1 ps within a partition, 60.5 ps across the partitions, 63.0 ps over the top's
+       own registers, 69.0 ps over all core sinks
+     - ``degu_chn.clocks.txt`` of the release build, run r21
+   * - ``laneN_clk`` and ``hclk``, release 1.0
+     - lanes 182.3 to 220.0 ps, hclk 154.4 to 163.6 ps
+     - lanes at most 37.4 ps, hclk 9.2 ps
+     - same
 
 The figures of commit f061718 are recorded in runs/handoff_clock_report_degu_chn_f061718.txt and
 runs/handoff_clock_report_chn_part_f061718.txt. The plan's limits are 595 ps of insertion for the

@@ -17,16 +17,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Both levels were rebuilt with a new core clock tree on the 2.7 um M5 partition grid. The
-partition passes its whole sign-off run (`SIGNOFF PASS chn_part: 28 passed`,
-[runs/r17_chn_part_new_clock_tree.rst](runs/r17_chn_part_new_clock_tree.rst)). The top built on
-it (r18) passed every check but one clock pin slew, a register left 112 um from its leaf. The
-routed-database ECO stage mended that pin but its reroute shorted against neighbouring wires (r19,
-[runs/r19_degu_chn_eco.rst](runs/r19_degu_chn_eco.rst)), so such pins now move to a nearer leaf
-before global routing. Every project check
-passes on r18: flat timing in both modes at SS and FF, the flat clock check (core insertion 542.9
-ps against 595 ps), Gray bus spread, idle power, scan shift, four-state reset and the SLVT share.
-The release section below says which clean `make signoff` run these figures were repeated in.
+Degu-CHN 1.0 is signed off. One clean `make signoff` of commit 751577e built both levels to GDS
+and ended `SIGNOFF PASS chn_part: 28 passed` and `SIGNOFF PASS degu_chn: 29 passed`, and every
+check of the project's own passed ([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst), see
+Release 1.0 below). signoff/pending holds no row. The figures below are from that run unless the
+run column names another.
 
 The RTL is frozen at commit 034ec1d (see RTL freeze below).
 
@@ -34,25 +29,25 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 |---|---|---|---|
 | channel samples per 1000 core cycles | 2000 | 2000 | signoff bench, run workload |
 | strobe to first output, every reset and arrival phase | identical | 751 cycles at ALIGN_RELEASE = 64, identical in every run | same, runs deskew, reset_open, reset_closed, lane_errors |
-| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r17 and r18 |
+| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r21 |
 | mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 20 of 20; partition 28 of 30 / 20 of 20; the three survivors proved unobservable | signoff mutants and `make proofs`, r22 |
 | line and branch coverage | 90% | passes at both levels | signoff coverage |
-| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,239 routed (30,266 without buffers and ties) | r17 |
-| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,570 routed | r18 |
-| partition outline | 11,580 to 11,820 um^2 | 160.542 x 72.9 um (11,704 um^2), 59.9% routed | r17, `make checks-slvt` |
-| top outline | 72,700 to 74,200 um^2 | 217.542 x 337.6 um (73,442 um^2), 69.2% with the partitions | r18, `make checks-slvt-degu_chn` |
-| setup slack at SS, every mode | 0 | partition +29.9 ps; top +67.1 ps | signoff slack, r17 and r18 |
-| hold slack at FF and TT | 0 | partition +0.7 ps; top +1.1 ps (thin, see Open weaknesses) | same |
-| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.259 ns, top 0.297 ns; clock: partition 20.2 ps, top one pin at 92.0 ps in r18, mended by ECO in r19 | signoff electrical and clocks |
-| port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 15.8 ps | signoff clocks |
-| SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r17 and r18 |
-| core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 542.9 ps (top's registers) and 467.8 to 529.1 ps (partitions) at SS; skew 68.7 ps within the top, 47.0 to 47.1 ps within each partition, 61.3 ps across the partitions, 75.1 ps across all core sinks | `make checks-clocks`, r18 |
-| lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.5 to 163.6 ps, skew 9.1 ps | same |
-| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r18 |
-| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r18 |
+| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,239 routed (30,266 without buffers and ties) | r21 |
+| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,572 routed | r21 |
+| partition outline | 11,580 to 11,820 um^2 | 160.542 x 72.9 um (11,704 um^2), 59.9% routed | signoff goals and `make checks-slvt`, r21 |
+| top outline | 72,700 to 74,200 um^2 | 217.542 x 337.6 um (73,442 um^2), 69.2% with the partitions | signoff goals and `make checks-slvt-degu_chn`, r21 |
+| setup slack at SS, every mode | 0 | partition +29.9 ps; top +61.9 ps | signoff slack, r21 |
+| hold slack at FF and TT | 0 | partition +0.7 ps; top +1.4 ps (thin, see Open weaknesses) | same |
+| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.257 ns, top 0.297 ns; clock: partition 20.2 ps, top 49.8 ps (92.0 ps in r18, before far clock pins moved to a nearer leaf) | signoff electrical and clocks, r21 |
+| port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 17.9 ps | signoff clocks, r21 |
+| SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r21 |
+| core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 536.1 ps (top's registers) and 467.1 to 527.6 ps (partitions) at SS; skew 63.0 ps within the top, 47.0 to 47.1 ps within each partition, 60.5 ps across the partitions, 69.0 ps across all core sinks (r11: 614.7 ps and 123.6 ps) | `make checks-clocks`, r21 |
+| lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.4 to 163.6 ps, skew 9.2 ps | same |
+| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r21 |
+| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r21 |
 | idle standard-cell power | at most 15% of full load | 7.80% (9.309 of 119.388 mW, SRAMs left out) | `make checks-power`, r18 |
-| static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r17 and r18 |
-| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r18 |
+| static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r21 |
+| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r21 |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates.
 
@@ -60,7 +55,7 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
 
 - Hold at FF is thin at both levels: +0.7 ps at a partition SRAM data input, where the SRAM
   clock delay after the tree puts the SRAM pins just after the register mean, and +1.1 ps at the
-  top's `align_strobe` input (r17, r18). Both pass, but the flow's own extraction reads the
+  top's `align_strobe` input (+1.4 ps in r21). Both pass, but the flow's own extraction reads the
   partition's path at -2.1 ps, so a rebuild can tip it. Hold repair on extracted parasitics in
   the ECO stage is the planned fix (design review row 21).
 - The partition's own sign-off runs the DRC deck on 36 of its 136 windows and the top's on 150
@@ -96,6 +91,19 @@ The RTL is frozen at commit 034ec1d, which adds this section. The runs since the
 only: their misses are hold, slew, clock skew and supply drop. Any later RTL change needs a reason
 from a report, the review table or a failing test, and the commit that makes it names that
 reason.
+
+## Release 1.0
+
+Release 1.0 is commit 751577e, built by one `make signoff` from a clean clone with an empty build
+folder ([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). Both levels end `SIGNOFF PASS`,
+every own check passes, and `make` wrote the hand-off views listed below. The core clock tree,
+the 2.7 um partition grid, the scan order with the lane port registers at each lane chain's tail
+and the scan ports beside their chains are what closed the misses of r11.
+
+What stays open is listed under Open weaknesses: thin hold at FF at both levels, the ECO stage's
+routing of changed nets, sampled DRC windows, and the figures that rest on the SRAMs'
+typical-only views. Commits after 751577e add CI, documents, run records, the mutant proofs and
+one bench task, and change no flow input but the split of the partition's placement for CI.
 
 ## Building and testing
 
