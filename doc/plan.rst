@@ -1327,7 +1327,8 @@ Results
 -------
 
 These are the figures of the third routed build of both levels (run records r17 and r18 in
-runs/), with earlier builds' where a row says so. Timing figures are sign-off's, with extracted
+runs/), which the release build r21 repeats for the partition byte for byte and for the top with
+its far clock pins moved before global routing, with earlier builds' where a row says so. Timing figures are sign-off's, with extracted
 parasitics and 5% derates, unless the row names the project's own flat check.
 
 .. list-table::
@@ -1369,16 +1370,16 @@ parasitics and 5% derates, unless the row names the project's own flat check.
        workload run, 59.9% utilization, SLVT 10.4% (r10: hold +9.8 ps, IR drop 0.75%)
      - r17, sign-off of chn_part, ``make checks-slvt``
    * - top, routed
-     - setup +67.1 ps at SS, hold +1.1 ps at FF (``align_strobe``), worst slew 0.297 ns, IR drop
-       0.88%, 91.9 mW, 69.2% utilization with the partitions, SLVT 9.8%; one miss, a clock pin at
-       92.0 ps of slew at TT, 112 um from its leaf buffer
-     - r18, sign-off of degu_chn, ``make checks-slvt-degu_chn``
+     - sign-off passes: setup +61.9 ps at SS, hold +1.4 ps at FF (``align_strobe``), worst slew
+       0.297 ns, clock slew 49.8 ps at TT, IR drop 0.88%, 91.9 mW, 69.2% utilization with the
+       partitions, SLVT 9.8% (r18 missed one clock pin at 92.0 ps, 112 um from its leaf buffer)
+     - r21, sign-off of degu_chn, ``make checks-slvt-degu_chn``
    * - core insertion and skew, flat
-     - insertion 542.9 ps to the top's registers and 467.8 to 529.1 ps into the partitions at
-       SS (limit 595 ps, aim 560 ps); skew 47.0 to 47.1 ps within a partition (limit 80), 61.3 ps
-       across the partitions, 68.7 ps within the top (limit 80) and 75.1 ps across all core sinks
+     - insertion 536.1 ps to the top's registers and 467.1 to 527.6 ps into the partitions at
+       SS (limit 595 ps, aim 560 ps); skew 47.0 to 47.1 ps within a partition (limit 80), 60.5 ps
+       across the partitions, 63.0 ps within the top (limit 80) and 69.0 ps across all core sinks
        (limit 100). r11 had 614.7 ps and 123.6 ps.
-     - ``make checks-clocks``, r18
+     - ``make checks-clocks``, r21
    * - lane and hclk insertion and skew, flat
      - lanes 182.3 to 220.0 ps with at most 37.4 ps of skew, hclk 154.5 to 163.6 ps with 9.1 ps
      - same

@@ -227,3 +227,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - n/a
      - n/a
      - r22_mutant_survivors.rst
+   * - r21
+     - both
+     - release 1.0, clean make signoff of 751577e, SIGNOFF PASS at both levels
+     - +29.9 / +61.9
+     - 0
+     - +0.7 / +1.4 at FF
+     - 0
+     - 0 in 36 of 136 and 150 of 748 windows
+     - 11,704 and 73,442 die
+     - r21_release_1_0.rst
