@@ -128,3 +128,5 @@ Own checks
        at most 220.0 ps and 37.4 ps; hclk 163.6 ps and 9.2 ps
    * - Gray pointer spread and delay
      - pass, 5.0 ps and 117.9 ps
+   * - idle standard-cell power
+     - pass, 7.79% (9.297 mW idle against 119.372 mW at full load)

@@ -45,7 +45,7 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 | lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.4 to 163.6 ps, skew 9.2 ps | same |
 | Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r21 |
 | flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r21 |
-| idle standard-cell power | at most 15% of full load | 7.80% (9.309 of 119.388 mW, SRAMs left out) | `make checks-power`, r18 |
+| idle standard-cell power | at most 15% of full load | 7.79% (9.297 of 119.372 mW, SRAMs left out) | `make checks-power`, r21 |
 | static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r21 |
 | scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r21 |
 
