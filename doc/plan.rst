@@ -1390,7 +1390,7 @@ parasitics and 5% derates, unless the row names the project's own flat check.
      - every mode at SS and FF passes; worst setup +29.9 ps (func SS), worst hold +0.7 ps (func FF)
      - ``make checks-flat``, r18
    * - idle standard-cell power
-     - 8.44% (10.080 mW idle against 119.465 mW at full load, SRAMs left out; limit 15%)
+     - 7.79% (9.297 mW idle against 119.372 mW at full load, SRAMs left out; limit 15%), r21
      - ``make checks-power``, gate-level runs idle and workload on the final netlists
 
 RTL freeze
