@@ -146,7 +146,8 @@ their sites, and 2,512 supply pins of the port and scan buffers are not yet conn
 From a clean clone of commit af80e03 with an empty build folder, `.ci/run` took 15.2 minutes
 (910 s) on this 15-core machine, while other flows held its 1-minute load at 17 to 31 (mean 22.6).
 The previous CI, one step after another, took 25.6 minutes from a clean clone of f061718 at a
-mean load of 2.6. The partition's flow sets the time, since the floorplan check and its bad
+mean load of 2.6. From a clean clone of db6fc7d, with the proofs part added, `.ci/run` passed in
+17.1 minutes (1,026 s) beside the release build's sign-off runs. The partition's flow sets the time, since the floorplan check and its bad
 inputs wait for its detail placement. Each part's time is in
 [runs/r20_ci_parallel.rst](runs/r20_ci_parallel.rst).
 
