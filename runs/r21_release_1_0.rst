@@ -13,6 +13,18 @@ release is ``make signoff`` of 751577e. Main adds CI, documents, records, the mu
 one bench task after it. No flow input differs but the split of the partition's placement into
 global and detail steps for CI, which runs the same flow steps.
 
+The first invocation ran from 15:10 to 16:10 (the partition to its views), and the second took
+6,731 s and ended:
+
+::
+
+    signoff: 14 steps, 0 failed
+
+Every bad input of the own checks failed as it must (reset synchronizer stuck, SLVT overfull,
+scan faults, flat timing without or with a cut SPEF and with a detour on an edge net, the clock
+detour, the Gray bit detour and the open root gate). The hand-off views of both levels were
+written to build/handoff/ by the same run.
+
 Stage times (8 threads, on a machine shared with other runs at a load of 12 to 20):
 
 .. list-table::
@@ -130,3 +142,13 @@ Own checks
      - pass, 5.0 ps and 117.9 ps
    * - idle standard-cell power
      - pass, 7.79% (9.297 mW idle against 119.372 mW at full load)
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 4`` then ran on the same build, with the lock
+compared:
+
+::
+
+    SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
