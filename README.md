@@ -96,7 +96,9 @@ reason.
 
 Release 1.0 is commit 751577e, built by one `make signoff` from a clean clone with an empty build
 folder ([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). Both levels end `SIGNOFF PASS`,
-every own check passes, and `make` wrote the hand-off views listed below. The core clock tree,
+every own check passes, and `make` wrote the hand-off views listed below. `signoff run --release`
+on the same build then ended `SIGNOFF PASS` at both levels (29 and 30 checks, the lock
+compared). The core clock tree,
 the 2.7 um partition grid, the scan order with the lane port registers at each lane chain's tail
 and the scan ports beside their chains are what closed the misses of r11.
 
