@@ -127,44 +127,80 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# The router also moves the wires of neighbouring nets where it meets them, whatever their wire
-# type in the database. It leaves a net alone whose wire is FIXED in the path it reads, so while
-# it runs every other net has its wire detached and a FIXED stand-in attached instead: one patch
-# for each of the wire's shapes and one via for each via, the same shapes as drawn. The router
-# neither rips up nor writes back such a net, and the stand-in is destroyed and the wire attached
-# again afterwards.
+# The detailed router rips up and moves the wires of regular nets where it meets them, whatever
+# their wire type, and it takes a FIXED wire as no obstacle either. Special wires it neither
+# touches nor crosses, so while it runs every untouched net becomes special: its wire is detached
+# and each of its shapes drawn again as a special box, a via as the same via at the same origin.
+# Afterwards the boxes go, the net is made regular and its own wire is attached again.
 proc hold_nets {block changed} {
   set held {}
-  set encoder [odb::dbWireEncoder]
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
       continue
     }
-    set shapes [wire_shapes $wire]
-    $wire detach
-    $encoder begin [odb::dbWire_create $net]
-    foreach shape $shapes {
-      lassign $shape x_min y_min x_max y_max layer command via x y
-      $encoder newPath $layer FIXED
-      if {$command eq ""} {
-        $encoder addPoint $x_min $y_min
-        $encoder addRect 0 0 [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]
-      } else {
-        $encoder addPoint $x $y
-        $encoder $command $via
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [wire_shapes $wire]
+      $wire detach
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        lassign $shape x_min y_min x_max y_max layer command via x y
+        if {$command ne ""} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          # The router reads a box as a centre line and a width, so the direction must name the
+          # long side for the box to come back as drawn.
+          set direction [expr {$x_max - $x_min >= $y_max - $y_min ? $odb::dbSBox_HORIZONTAL
+                                                                  : $odb::dbSBox_VERTICAL}]
+          odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max STRIPE $direction
+        }
       }
     }
-    $encoder end
-    lappend held $net $wire
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax]\
+        [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire $guides
   }
   return $held
 }
 
+# The router stops on a guide of a special net (DRT-0218), so a held net's guides are kept
+# aside while it runs and put back with its wire.
 proc release_nets {held} {
-  foreach {net wire} $held {
-    odb::dbWire_destroy [$net getWire]
-    $wire attach $net
+  set box [odb::Rect]
+  foreach {net wire guides} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x_min y_min x_max y_max congested jumper to_term
+      $box init $x_min $y_min $x_max $y_max
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
+  }
+}
+
+# The router writes back an access point for every pin that it finds in the catalogue of the
+# flow's route. A pin of a held net has none from this run, and a resized or new cell none at all,
+# so the write-back stops (DRT-0300) or crashes in dbITerm::setAccessPoint. The catalogue is cleared
+# before each run, and the router finds the access of the changed nets' pins again.
+proc clear_access_points {block} {
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
   }
 }
 
@@ -188,22 +224,24 @@ proc nets_over {box block changed} {
   return $nets
 }
 
-# Detailed routing on a routed block can stop with DRT-1231, a pin without an access point beside
-# the new cells. If the pin is on an untouched net, that net loses its wire. If it is on a changed
-# net, the untouched nets with wires over its cell do. Either is listed as rerouted for access, and
-# the router runs again.
+# Detailed routing on a routed block can stop with DRT-1231, a pin of a changed net without an
+# access point, where held wires cover the pins of a new or moved cell. The untouched nets with
+# wires over that cell lose their wires, are listed as rerouted for access, and the router runs
+# again.
 proc route_changed {block changed_name route_args} {
   upvar $changed_name changed
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
+    clear_access_points $block
     set held [hold_nets $block $changed]
-    utl::report "ECO: routing [dict size $changed] nets, [expr {[llength $held] / 2}] held\
+    utl::report "ECO: routing [dict size $changed] nets, [expr {[llength $held] / 3}] held\
       in [expr {[clock seconds] - $start}] s"
     set start [clock seconds]
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]
     release_nets $held
+    add_time detailed_route $start
     utl::report "ECO: detailed route [expr {[clock seconds] - $start}] s"
     if {!$failed} {
       break
@@ -213,19 +251,10 @@ proc route_changed {block changed_name route_args} {
       error "ECO: detailed route failed: $message"
     }
     foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {![dict exists $changed [$net getName]]} {
-        set blocking [list $net]
-      } else {
-        set blocking [nets_over [$inst getBBox] $block $changed]
-      }
-      foreach net $blocking {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      foreach net [nets_over [$inst getBBox] $block $changed] {
         dict set changed [$net getName] access
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+        odb::dbWire_destroy [$net getWire]
         utl::report "ECO: $pin has no access point, [$net getName] is routed again"
       }
     }
@@ -236,10 +265,17 @@ proc route_changed {block changed_name route_args} {
   }
 }
 
+# time of each step, for the stage's last line
+set step_seconds [dict create snapshot 0 global_route 0 detailed_route 0 compare 0]
+proc add_time {step start} {
+  dict incr ::step_seconds $step [expr {[clock seconds] - $start}]
+}
+
 # routed database
 set start [clock seconds]
 set route_nets [snapshot $block]
 write_wiring $route_nets $eco_dir/wiring_route.txt
+add_time snapshot $start
 utl::report "ECO: [dict size $route_nets] nets recorded in [expr {[clock seconds] - $start}] s"
 
 # edits
@@ -253,7 +289,9 @@ foreach inst [$block getInsts] {
 proc apply_eco {} {
   source $::env(ECO_SCRIPT)
 }
+set start [clock seconds]
 global_route -start_incremental
+add_time global_route $start
 apply_eco
 
 # legalise the new and changed cells alone
@@ -280,7 +318,9 @@ check_placement -verbose
 # global route of the changed nets
 set changed {}
 mark_changed $block $route_nets changed
+set start [clock seconds]
 global_route -end_incremental
+add_time global_route $start
 
 # detailed route, then antennas as in the flow's own detailed route
 set_thread_count $::env(NUM_CORES)
@@ -363,6 +403,10 @@ if {$outside ne ""} {
   error "ECO: [llength $outside] nets outside the changed set changed their routing:\
     [lrange $outside 0 9]"
 }
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+add_time compare $start
 utl::report "ECO: [dict size $changed] nets changed, $same identical, none other,\
-  compared in [expr {[clock seconds] - $start}] s"
+  compared in [dict get $step_seconds compare] s"
+utl::report "ECO: seconds in snapshot [dict get $step_seconds snapshot], global route\
+  [dict get $step_seconds global_route], detailed route [dict get $step_seconds detailed_route],\
+  compare [dict get $step_seconds compare]"
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,7 +1,7 @@
 # ECO stage bad input: one buffer sized up, and a patch drawn over a shape of a net that the ECO
 # leaves alone. The stage must fail on that net, although its shapes cover the same area as before.
-set buffer [lindex [get_cells -filter "ref_name == BUFx4f_ASAP7_75t_L"] 0]
-replace_cell $buffer BUFx6f_ASAP7_75t_L
+set buffer [lindex [get_cells -filter "ref_name == BUFx3_ASAP7_75t_L"] 0]
+replace_cell $buffer BUFx4f_ASAP7_75t_L
 
 set block [ord::get_db_block]
 set touched {}
