@@ -49,8 +49,8 @@ FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FAS
   SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS
 FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
-FLOW_ECO_VARS = LIB_FILES CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAILED_ROUTE_END_ITERATION \
-  MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+FLOW_ECO_VARS = LIB_FILES CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+  DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 FLOW_GRT_HOOKS_degu_chn = flow/scripts/clock_reach.tcl
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
   POST_FINAL_REPORT_TCL GDS_FILES ADDITIONAL_GDS GDS_ALLOW_EMPTY
@@ -63,20 +63,22 @@ FORCE:
 
 # ECO on a routed level, by flow/scripts/eco.tcl with the level's flow/LEVEL/eco.tcl, into
 # build/LEVEL/eco/ and the flow's 5_4_eco.odb. A level without the script, or with comments alone
-# in it, passes its routed database through unchanged and routes nothing.
-flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' flow/$(1)/eco.tcl)
+# in it, passes its routed database through unchanged and routes nothing. A trial names another
+# script in FLOW_ECO_<level>, for example FLOW_ECO_chn_part=tests/cases/eco_hold_trial.tcl.
+flow_eco_script = $(or $(FLOW_ECO_$(1)),flow/$(1)/eco.tcl)
+flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' $(call flow_eco_script,$(1)))
 
 # $(call flow_eco,LEVEL,ORFS_COMMAND,RESULTS)
 define flow_eco
 	cp build/$(1)/route.odb $(3)/5_route.odb
 	$(call flow_timed,$(1) eco,$(2) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SCRIPT=flow/$(1)/eco.tcl ECO_DIR=build/$(1)/eco)
+	  ECO_SCRIPT=$(call flow_eco_script,$(1)) ECO_DIR=build/$(1)/eco)
 	cp $(3)/5_4_eco.odb build/$(1)/eco.odb
 endef
 
 define flow_eco_none
 	cp build/$(1)/route.odb build/$(1)/eco.odb
-	echo "ECO $(1): no commands in flow/$(1)/eco.tcl, eco.odb is route.odb" | tee build/$(1)/eco/eco_nets.txt
+	echo "ECO $(1): no commands in $(call flow_eco_script,$(1)), eco.odb is route.odb" | tee build/$(1)/eco/eco_nets.txt
 endef
 
 # Back end of a level: clock tree, then global routing, which is where a run is judged (overflow
@@ -115,7 +117,7 @@ build/$(1)/route.odb: build/$(1)/route.sum
 	cp $(3)/5_route.odb $$@
 
 build/$(1)/eco.sum: build/$(1)/route.odb FORCE
-	$$(call flow_sum,$$@,$(2),$$(FLOW_ECO_VARS),build/$(1)/route.odb flow/$(1)/eco.tcl flow/scripts/eco.tcl)
+	$$(call flow_sum,$$@,$(2),$$(FLOW_ECO_VARS),build/$(1)/route.odb $$(call flow_eco_script,$(1)) flow/scripts/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.sum
 	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco
