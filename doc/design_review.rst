@@ -238,7 +238,8 @@ says what must show it.
      - serious
      - Hold on the SRAM data inputs is repaired again on extracted parasitics by the
        routed-database ECO stage, and the SRAM delay window is judged at FF as well as at SS.
-     - open: sign-off hold at FF of the partition, +0.7 ps in r17, must show the margin
+     - open: sign-off hold at FF of the partition, +0.7 ps in r17 and r21, must show the margin.
+       The ECO trial of r23 reached +4.0 ps with six delay buffers and is not in the flow yet.
    * - 22
      - The plan said that only the SRAM delay runs at the top. The gate sizing hooks are common
        to both levels, so the top also sizes its hclk register gate, the capture, word, equalizer

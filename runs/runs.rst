@@ -237,3 +237,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 in 36 of 136 and 150 of 748 windows
      - 11,704 and 73,442 die
      - r21_release_1_0.rst
+   * - r23
+     - chn_part
+     - ECO trial on the release route (six hold buffers) to GDS, sign-off routing, lvs, drc, timing
+     - +29.9
+     - 0
+     - +4.0 at FF
+     - n/a
+     - 0 in 36 of 136 windows
+     - as r21
+     - r23_chn_part_eco_rework.rst

@@ -57,7 +57,8 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
   clock delay after the tree puts the SRAM pins just after the register mean, and +1.1 ps at the
   top's `align_strobe` input (+1.4 ps in r21). Both pass, but the flow's own extraction reads the
   partition's path at -2.1 ps, so a rebuild can tip it. Hold repair on extracted parasitics in
-  the ECO stage is the planned fix (design review row 21).
+  the ECO stage is the planned fix (design review row 21). A trial with six delay buffers at the
+  partition's SRAM inputs reached +4.0 ps at sign-off (r23), but no level runs an ECO yet.
 - The partition's own sign-off runs the DRC deck on 36 of its 136 windows and the top's on 150
   of 748. A sampled pass of the drc check is no proof that a rule holds everywhere.
 - Three mutants survive the sign-off's check, two in the partition and one at the top, because
@@ -75,10 +76,10 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
 - The partition's timing views have scalar arcs, so the top's sign-off takes every partition
   input as if its slew were ideal. The 320 ps limit in the views bounds the error, and flat
   timing passes.
-- The ECO stage keeps the router off untouched nets by FIXED stand-in wires, which the router
-  does not take as obstacles: its first real use (r19) left 27 shorts, though its own comparison
-  passed. Its detailed route also works over the whole die (25 minutes for four nets). No level
-  uses it now, and it needs rework before the next ECO.
+- The ECO stage holds every untouched net as special wires while the router runs, so that the
+  changed nets route round them (r23). Its first use with FIXED stand-ins (r19) had left 27
+  shorts. The partition's hold trial passed routing, lvs and timing at sign-off with 12 nets
+  rerouted in 76 s, but the stage has not run on the top since r19.
 - The own flat checks read the flow's one extracted SPEF at both corners, while sign-off extracts
   each corner itself.
 - The idle power figure comes from zero-delay, two-state activity, so glitch power is left out.
@@ -102,10 +103,12 @@ compared). The core clock tree,
 the 2.7 um partition grid, the scan order with the lane port registers at each lane chain's tail
 and the scan ports beside their chains are what closed the misses of r11.
 
-What stays open is listed under Open weaknesses: thin hold at FF at both levels, the ECO stage's
-routing of changed nets, sampled DRC windows, and the figures that rest on the SRAMs'
-typical-only views. Commits after 751577e add CI, documents, run records, the mutant proofs and
-one bench task, and change no flow input but the split of the partition's placement for CI.
+What stays open is listed under Open weaknesses: thin hold at FF at both levels, the ECO stage
+(reworked in r23 and not yet used by a level), sampled DRC windows, and the figures that rest on
+the SRAMs' typical-only views. Commits after 751577e add CI, documents, run records, the mutant
+proofs and one bench task. They change no flow input but the split of the partition's placement
+for CI and the ECO stage of r23, through which both levels still pass their routed databases
+unchanged.
 
 ## Building and testing
 
