@@ -38,9 +38,11 @@ Trial on the routed partition
 
 The partition was taken at the route stage of the release build of faaf883 (the same flow inputs as
 r21). The trial script ``tests/cases/eco_hold_trial.tcl`` adds a BUFx2_ASAP7_75t_R before six SRAM
-data inputs of the second delay line (``wdata_in`` bits 12, 13, 15, 16, 17 and 22), which the
-stage's own extraction showed as the worst hold endpoints at FF, together with bit 22 from
-``u_fir.history[46]``, the worst at sign-off in r21. The run was:
+data inputs of the second delay line (``wdata_in`` bits 12, 13, 15, 16, 17 and 22). Bit 22, from
+``u_fir.history[46]``, was the worst at sign-off in r21. The other five came first in a separate
+session on the routed partition with RCX extraction and the flow's constraints. That session read
+them near -54 ps, far below sign-off's positive figures, so its reading served for the order only
+and its cause was not traced. The run was:
 
 ::
 
@@ -145,5 +147,6 @@ Not run
   pass their routed databases through. The hold margin of the release (+0.7 ps) stays open until
   an ECO script is committed for the partition and the whole sign-off runs on it.
 - Only the routing, lvs, drc and timing groups of sign-off ran on the trial.
+- The -54 ps hold reading of the separate session was not traced to its cause.
 - The router reads a held box with an odd width one database unit (1 nm) narrower than drawn. No
   count of such shapes was made.
