@@ -1,5 +1,5 @@
 r23: ECO stage with held nets as obstacles, and a hold trial on the partition
-============================================================================
+=============================================================================
 
 The routed-database ECO stage (``flow/scripts/eco.tcl``) routes the nets that an ECO changes and
 must leave every other wire as it was. In r19 it held the other nets by FIXED stand-in wires,
