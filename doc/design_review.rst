@@ -238,8 +238,8 @@ says what must show it.
      - serious
      - Hold on the SRAM data inputs is repaired again on extracted parasitics by the
        routed-database ECO stage, and the SRAM delay window is judged at FF as well as at SS.
-     - open: sign-off hold at FF of the partition, +0.7 ps in r17 and r21, must show the margin.
-       The ECO trial of r23 reached +4.0 ps with six delay buffers and is not in the flow yet.
+     - partition ECO (``flow/chn_part/eco.tcl``): sign-off hold at FF +4.0 ps in r25, from
+       +0.7 ps in r17, r21 and r24. The SRAM delay window at FF is not judged by a check yet.
    * - 22
      - The plan said that only the SRAM delay runs at the top. The gate sizing hooks are common
        to both levels, so the top also sizes its hclk register gate, the capture, word, equalizer

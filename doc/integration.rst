@@ -137,13 +137,15 @@ the spread of that arrival over the sinks named.
        to 536.1 ps
      - 47.0 to 47.1 ps within a partition, 60.5 ps across the partitions, 63.0 ps over the top's
        own registers, 69.0 ps over all core sinks
-     - ``degu_chn.clocks.txt`` of the release build, run r21
+     - ``degu_chn.clocks.txt`` of the release build, run r25 (the same in r21 and r24)
    * - ``laneN_clk`` and ``hclk``, release 1.0
      - lanes 182.3 to 220.0 ps, hclk 154.4 to 163.6 ps
      - lanes at most 37.4 ps, hclk 9.2 ps
      - same
 
-The figures of commit f061718 are recorded in runs/handoff_clock_report_degu_chn_f061718.txt and
+The release's tables are recorded in runs/handoff_clock_report_degu_chn_ceda9ea.txt and
+runs/handoff_clock_report_chn_part_ceda9ea.txt, and those of commit f061718, with the report's bad
+input failing, in runs/handoff_clock_report_degu_chn_f061718.txt and
 runs/handoff_clock_report_chn_part_f061718.txt. The plan's limits are 595 ps of insertion for the
 core and lane trees and 350 ps for hclk, with 80 ps of skew within a tree and 100 ps across the
 partitions (plan, Clock trees and port timing). Of the core insertion, the top's trunk takes 172.8

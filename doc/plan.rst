@@ -1327,8 +1327,9 @@ Results
 -------
 
 These are the figures of the third routed build of both levels (run records r17 and r18 in
-runs/), which the release build r21 repeats for the partition byte for byte and for the top with
-its far clock pins moved before global routing, with earlier builds' where a row says so. Timing figures are sign-off's, with extracted
+runs/), which the build r21 repeats for the partition byte for byte and for the top with its far
+clock pins moved before global routing, and the release build r25 repeats with the partition's
+hold ECO, with earlier builds' where a row says so. Timing figures are sign-off's, with extracted
 parasitics and 5% derates, unless the row names the project's own flat check.
 
 .. list-table::
@@ -1365,7 +1366,8 @@ parasitics and 5% derates, unless the row names the project's own flat check.
        utilization 69% with the partitions counted as blocks
      - flow placement, r14
    * - partition, routed
-     - sign-off passes: setup +29.9 ps at SS, hold +0.7 ps at FF (an SRAM data input), port
+     - sign-off passes: setup +29.9 ps at SS, hold +0.7 ps at FF (an SRAM data input; +4.0 ps
+       with the ECO's six delay buffers in r25), port
        registers within 24.3 ps of their mean, worst slew 0.259 ns, IR drop 0.53%, 21.2 mW in the
        workload run, 59.9% utilization, SLVT 10.4% (r10: hold +9.8 ps, IR drop 0.75%)
      - r17, sign-off of chn_part, ``make checks-slvt``
@@ -1373,7 +1375,7 @@ parasitics and 5% derates, unless the row names the project's own flat check.
      - sign-off passes: setup +61.9 ps at SS, hold +1.4 ps at FF (``align_strobe``), worst slew
        0.297 ns, clock slew 49.8 ps at TT, IR drop 0.88%, 91.9 mW, 69.2% utilization with the
        partitions, SLVT 9.8% (r18 missed one clock pin at 92.0 ps, 112 um from its leaf buffer)
-     - r21, sign-off of degu_chn, ``make checks-slvt-degu_chn``
+     - r21 and r25, sign-off of degu_chn, ``make checks-slvt-degu_chn``
    * - core insertion and skew, flat
      - insertion 536.1 ps to the top's registers and 467.1 to 527.6 ps into the partitions at
        SS (limit 595 ps, aim 560 ps); skew 47.0 to 47.1 ps within a partition (limit 80), 60.5 ps

@@ -151,7 +151,8 @@ compared:
 
 ::
 
-    SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The final commit of main differs from 751577e in one bench task (r22) among other non-flow
 changes. Its bench and gate-level simulation ran on the release netlists with ``signoff run

@@ -229,7 +229,7 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - r22_mutant_survivors.rst
    * - r21
      - both
-     - release 1.0, clean make signoff of 751577e, SIGNOFF PASS at both levels
+     - clean make signoff of 751577e, SIGNOFF PASS at both levels (first release build)
      - +29.9 / +61.9
      - 0
      - +0.7 / +1.4 at FF
@@ -247,3 +247,23 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 in 36 of 136 windows
      - as r21
      - r23_chn_part_eco_rework.rst
+   * - r24
+     - both
+     - clean make signoff of faaf883 on a new machine, SIGNOFF PASS at both levels, r21 repeated
+     - +29.9 / +61.9
+     - 0
+     - +0.7 / +1.4 at FF
+     - 0
+     - 0 in 36 of 136 and 150 of 748 windows
+     - 11,704 and 73,442 die
+     - r24_rebuild_faaf883.rst
+   * - r25
+     - both
+     - release 1.0, make signoff of ceda9ea with the partition's hold ECO, SIGNOFF PASS at both levels
+     - +29.9 / +61.9
+     - 0
+     - +4.0 / +1.4 at FF
+     - 0
+     - 0 in 36 of 136 and 150 of 748 windows
+     - 11,704 and 73,442 die
+     - r25_release_1_0.rst

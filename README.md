@@ -17,11 +17,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Degu-CHN 1.0 is signed off. One clean `make signoff` of commit 751577e built both levels to GDS
-and ended `SIGNOFF PASS chn_part: 28 passed` and `SIGNOFF PASS degu_chn: 29 passed`, and every
-check of the project's own passed ([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst), see
-Release 1.0 below). signoff/pending holds no row. The figures below are from that run unless the
-run column names another.
+Degu-CHN 1.0 is signed off. `make signoff` of commit ceda9ea built both levels to GDS and ended
+`SIGNOFF PASS chn_part: 29 passed` and `SIGNOFF PASS degu_chn: 30 passed`, with the lock
+compared ([runs/r25_release_1_0.rst](runs/r25_release_1_0.rst), see Release 1.0 below). Its build
+folder started empty at faaf883 (r24), whose partition stages through detailed routing ceda9ea
+shares. signoff/pending holds no row. The figures below are from r25 unless the run column names
+another.
 
 The RTL is frozen at commit 034ec1d (see RTL freeze below).
 
@@ -29,36 +30,36 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 |---|---|---|---|
 | channel samples per 1000 core cycles | 2000 | 2000 | signoff bench, run workload |
 | strobe to first output, every reset and arrival phase | identical | 751 cycles at ALIGN_RELEASE = 64, identical in every run | same, runs deskew, reset_open, reset_closed, lane_errors |
-| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r21 |
+| bench on the synthesized and final netlists | pass | pass at both levels (24 items at the top) | signoff gatesim, r25 |
 | mutants caught (all modules / control) | 85% / 70% | top 29 of 30 / 20 of 20; partition 28 of 30 / 20 of 20; the three survivors proved unobservable | signoff mutants and `make proofs`, r22 |
 | line and branch coverage | 90% | passes at both levels | signoff coverage |
-| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,239 routed (30,266 without buffers and ties) | r21 |
-| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,572 routed | r21 |
-| partition outline | 11,580 to 11,820 um^2 | 160.542 x 72.9 um (11,704 um^2), 59.9% routed | signoff goals and `make checks-slvt`, r21 |
-| top outline | 72,700 to 74,200 um^2 | 217.542 x 337.6 um (73,442 um^2), 69.2% with the partitions | signoff goals and `make checks-slvt-degu_chn`, r21 |
-| setup slack at SS, every mode | 0 | partition +29.9 ps; top +61.9 ps | signoff slack, r21 |
-| hold slack at FF and TT | 0 | partition +0.7 ps; top +1.4 ps (thin, see Open weaknesses) | same |
-| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.257 ns, top 0.297 ns; clock: partition 20.2 ps, top 49.8 ps (92.0 ps in r18, before far clock pins moved to a nearer leaf) | signoff electrical and clocks, r21 |
-| port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 17.9 ps | signoff clocks, r21 |
-| SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r21 |
+| partition cells | about 27,000 (ceiling 54,000) | 32,226 synthesized, 39,245 routed with the six ECO buffers (30,266 without buffers and ties) | r21, r25 |
+| top cells (own logic) | about 14,000 (ceiling 28,000) | 6,011 synthesized, 9,572 routed | r25 |
+| partition outline | 11,580 to 11,820 um^2 | 160.542 x 72.9 um (11,704 um^2), 59.9% routed | signoff goals and `make checks-slvt`, r25 |
+| top outline | 72,700 to 74,200 um^2 | 217.542 x 337.6 um (73,442 um^2), 69.2% with the partitions | signoff goals and `make checks-slvt-degu_chn`, r25 |
+| setup slack at SS, every mode | 0 | partition +29.9 ps; top +61.9 ps | signoff slack, r25 |
+| hold slack at FF and TT | 0 | partition +4.0 ps after the ECO (+0.7 ps in r24); top +1.4 ps (thin, see Open weaknesses) | same |
+| slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.257 ns, top 0.297 ns; clock: partition 20.2 ps, top 49.8 ps (92.0 ps in r18, before far clock pins moved to a nearer leaf) | signoff electrical and clocks, r25 |
+| port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 17.9 ps | signoff clocks, r25 |
+| SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r25 |
 | core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 536.1 ps (top's registers) and 467.1 to 527.6 ps (partitions) at SS; skew 63.0 ps within the top, 47.0 to 47.1 ps within each partition, 60.5 ps across the partitions, 69.0 ps across all core sinks (r11: 614.7 ps and 123.6 ps) | `make checks-clocks`, r21 |
 | lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.4 to 163.6 ps, skew 9.2 ps | same |
 | Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r21 |
 | flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r21 |
 | idle standard-cell power | at most 15% of full load | 7.79% (9.297 of 119.372 mW, SRAMs left out) | `make checks-power`, r21 |
-| static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r21 |
+| static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r25 |
 | scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r21 |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates.
 
 ### Open weaknesses
 
-- Hold at FF is thin at both levels: +0.7 ps at a partition SRAM data input, where the SRAM
-  clock delay after the tree puts the SRAM pins just after the register mean, and +1.1 ps at the
-  top's `align_strobe` input (+1.4 ps in r21). Both pass, but the flow's own extraction reads the
-  partition's path at -2.1 ps, so a rebuild can tip it. Hold repair on extracted parasitics in
-  the ECO stage is the planned fix (design review row 21). A trial with six delay buffers at the
-  partition's SRAM inputs reached +4.0 ps at sign-off (r23), but no level runs an ECO yet.
+- Hold at FF is thin at the top: +1.4 ps at the `align_strobe` input. The partition's SRAM data
+  inputs, where the SRAM clock delay puts the SRAM pins just after the register mean, had +0.7 ps
+  (r24), and the partition's ECO now buffers the six tightest bits, which gives +4.0 ps at
+  `wdata_in[18]`, a bit without a buffer (r25). The buffers were chosen from sign-off's worst
+  paths and a separate session on the routed partition whose own readings (about -54 ps) are not
+  explained. The top's input has no ECO yet.
 - The partition's own sign-off runs the DRC deck on 36 of its 136 windows and the top's on 150
   of 748. A sampled pass of the drc check is no proof that a rule holds everywhere.
 - Three mutants survive the sign-off's check, two in the partition and one at the top, because
@@ -78,8 +79,9 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
   timing passes.
 - The ECO stage holds every untouched net as special wires while the router runs, so that the
   changed nets route round them (r23). Its first use with FIXED stand-ins (r19) had left 27
-  shorts. The partition's hold trial passed routing, lvs and timing at sign-off with 12 nets
-  rerouted in 76 s, but the stage has not run on the top since r19.
+  shorts. The partition's hold ECO passed routing, lvs, drc and timing at sign-off in its trial
+  (r23) and in the release (r25), with 12 nets rerouted in 48 s. The stage has not run with
+  edits on the top since r19.
 - The own flat checks read the flow's one extracted SPEF at both corners, while sign-off extracts
   each corner itself.
 - The idle power figure comes from zero-delay, two-state activity, so glitch power is left out.
@@ -95,20 +97,19 @@ reason.
 
 ## Release 1.0
 
-Release 1.0 is commit 751577e, built by one `make signoff` from a clean clone with an empty build
-folder ([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). Both levels end `SIGNOFF PASS`,
-every own check passes, and `make` wrote the hand-off views listed below. `signoff run --release`
-on the same build then ended `SIGNOFF PASS` at both levels (29 and 30 checks, the lock
-compared). The core clock tree,
-the 2.7 um partition grid, the scan order with the lane port registers at each lane chain's tail
-and the scan ports beside their chains are what closed the misses of r11.
+Release 1.0 is commit ceda9ea ([runs/r25_release_1_0.rst](runs/r25_release_1_0.rst)). Its
+`make signoff` ran in a clone whose build folder started empty at faaf883 (r24, a clean
+`make signoff` that ended `SIGNOFF PASS` at both levels and repeated the figures of r21 exactly).
+ceda9ea adds the partition's hold ECO, so the partition's stages through detailed routing were
+kept by their content sums and everything after them was built again: the partition's ECO, final
+stage and views, the whole top, the hand-off, both sign-off runs with the lock compared, and every
+own check. Both levels end `SIGNOFF PASS` (29 and 30 checks). The core clock tree, the 2.7 um
+partition grid, the scan order with the lane port registers at each lane chain's tail and the
+scan ports beside their chains are what closed the misses of r11.
 
-What stays open is listed under Open weaknesses: thin hold at FF at both levels, the ECO stage
-(reworked in r23 and not yet used by a level), sampled DRC windows, and the figures that rest on
-the SRAMs' typical-only views. Commits after 751577e add CI, documents, run records, the mutant
-proofs and one bench task. They change no flow input but the split of the partition's placement
-for CI and the ECO stage of r23, through which both levels still pass their routed databases
-unchanged.
+r21 built commit 751577e the same way, without the ECO. What stays open is listed under Open
+weaknesses: thin hold at FF at the top, sampled DRC windows, and the figures that rest on the
+SRAMs' typical-only views. Commits after ceda9ea add run records and documents only.
 
 ## Building and testing
 
