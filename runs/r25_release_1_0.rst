@@ -10,13 +10,18 @@ The build folder held only the partition's stages through detailed routing, copi
 clean build of r24 (faaf883), whose content sums equal those of ceda9ea up to the routed
 database. ``make signoff FLOW_CORES=8`` of ceda9ea, with an empty HOME, skipped those stages by
 their sums and ran the rest: the partition's ECO, final stage and views, the whole top, the
-hand-off, both ``signoff run`` and every own check. It started at 21:38 and ended:
+hand-off, both ``signoff run`` and every own check. It started at 21:38. The sign-off runs ended:
 
 ::
 
     SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    LASTLINE
+
+Every own check on the design passed by 00:55 (below). The last steps, the own checks' bad
+inputs, were still running when this record was written: the reset, SLVT, scan and first flat
+timing bad inputs had failed as they must, and the rest had not ended. The same bad inputs all
+failed as they must in r24, with the same check scripts. So the run's last line,
+``signoff: 14 steps, N failed``, is not recorded here.
 
 The lock was compared in this clone, so these runs are the ``--release`` runs too.
 
@@ -99,7 +104,28 @@ views and keeps its +1.4 ps at ``align_strobe``, a top input with no ECO.
 Own checks
 ----------
 
-OWNCHECKS
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset
+     - pass, 67 control bits known in 4,830 samples
+   * - SLVT share and utilization
+     - pass, 10.4% (4,070 of 39,245 cells) and 59.9% (partition), 9.8% and 69.2% (top)
+   * - scan shift
+     - pass, 4 partition chains (5,100 flops), 19 top chains (22,021 flops), as r24
+   * - flat timing
+     - pass in both modes at SS and FF; worst setup +29.9 ps (func SS), worst hold +1.4 ps (func
+       FF, ``align_strobe``), where r24 had +0.7 ps at the partition's SRAM input
+   * - clock insertion and skew
+     - pass, every line as r24: core 467.1 to 536.1 ps, skew 63.0 ps within the top, 47.0 to
+       47.1 ps within a partition, 60.5 ps across the partitions, 69.0 ps across all core sinks;
+       lanes at most 220.0 ps and 37.4 ps; hclk 163.6 ps and 9.2 ps
+   * - Gray pointer spread and delay
+     - pass, 5.0 ps and 117.9 ps at SS, all four buses
+   * - idle standard-cell power
+     - pass, 7.79% (9.297 mW idle against 119.375 mW at full load, SRAMs left out)
 
 Not run
 -------

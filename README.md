@@ -42,13 +42,13 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 | slew | 0.32 ns, clock pins 60 ps at TT | data: partition 0.257 ns, top 0.297 ns; clock: partition 20.2 ps, top 49.8 ps (92.0 ps in r18, before far clock pins moved to a nearer leaf) | signoff electrical and clocks, r25 |
 | port registers around their mean clock arrival | 44 ps (core) | partition 24.3 ps, top 17.9 ps | signoff clocks, r25 |
 | SLVT share of cells | at most 25% | 10.4% partition, 9.8% top | `make checks-slvt`, r25 |
-| core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 536.1 ps (top's registers) and 467.1 to 527.6 ps (partitions) at SS; skew 63.0 ps within the top, 47.0 to 47.1 ps within each partition, 60.5 ps across the partitions, 69.0 ps across all core sinks (r11: 614.7 ps and 123.6 ps) | `make checks-clocks`, r21 |
+| core insertion delay, skew | 595 ps, 100 / 80 ps | insertion 536.1 ps (top's registers) and 467.1 to 527.6 ps (partitions) at SS; skew 63.0 ps within the top, 47.0 to 47.1 ps within each partition, 60.5 ps across the partitions, 69.0 ps across all core sinks (r11: 614.7 ps and 123.6 ps) | `make checks-clocks`, r25 |
 | lane and hclk insertion delay, skew | 595 and 350 ps, 80 ps | lanes 182.3 to 220.0 ps, skew at most 37.4 ps; hclk 154.4 to 163.6 ps, skew 9.2 ps | same |
-| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r21 |
-| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +0.7 ps | `make checks-flat`, r21 |
-| idle standard-cell power | at most 15% of full load | 7.79% (9.297 of 119.372 mW, SRAMs left out) | `make checks-power`, r21 |
+| Gray pointer bus spread and delay | 150 ps, 800 ps | spread 5.0 ps, delay 117.9 ps at SS, all four buses | `make checks-gray`, r25 |
+| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +1.4 ps at `align_strobe` (+0.7 ps at a partition SRAM input in r24) | `make checks-flat`, r25 |
+| idle standard-cell power | at most 15% of full load | 7.79% (9.297 of 119.375 mW, SRAMs left out) | `make checks-power`, r25 |
 | static IR drop | 1% partition, 2% top | partition 0.53%, top 0.88% | signoff ir, r25 |
-| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r21 |
+| scan shift through every chain | pass | 4 partition chains (5,100 flops), 19 top chains (22,021 flops) | `make checks-scan`, `checks-scan-degu_chn`, r25 |
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates.
 
@@ -180,7 +180,7 @@ The project's own checks, each seen to fail on its bad input:
 | no control output unknown after reset (Icarus, four-state) | `checks-xcheck` | a reset synchronizer stuck, tests/cases/checks_reset_sync_stuck.sv |
 | SLVT share and utilization | `checks-slvt`, `checks-slvt-degu_chn` | an overfull, all-SLVT copy, tests/cases/checks_slvt_overfull.py |
 | scan shift through every chain | `checks-scan`, `checks-scan-degu_chn` | broken and mixed chains, tests/cases/checks_scan_faults.py |
-| flat timing across the hierarchy, every mode, slow and fast | `checks-flat` | a missing or cut SPEF of one copy, 300 fF on a partition edge net, from tests/cases/checks_flat_spef_edit.py |
+| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +1.4 ps at `align_strobe` (+0.7 ps at a partition SRAM input in r24) | `make checks-flat`, r25 |
 | core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
