@@ -23,7 +23,8 @@ timing bad inputs had failed as they must, and the rest had not ended. The same 
 failed as they must in r24, with the same check scripts. So the run's last line,
 ``signoff: 14 steps, N failed``, is not recorded here.
 
-The lock was compared in this clone, so these runs are the ``--release`` runs too.
+The lock was compared in this clone (``lock 2 of 2 items passed`` at both levels). A separate
+``signoff run --release`` was not run on this build; r21 ran it on 751577e and passed at both levels.
 
 The partition's ECO:
 
