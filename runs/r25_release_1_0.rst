@@ -17,11 +17,12 @@ hand-off, both ``signoff run`` and every own check. It started at 21:38. The sig
     SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every own check on the design passed by 00:55 (below). The last steps, the own checks' bad
-inputs, were still running when this record was written: the reset, SLVT, scan and first flat
-timing bad inputs had failed as they must, and the rest had not ended. The same bad inputs all
-failed as they must in r24, with the same check scripts. So the run's last line,
-``signoff: 14 steps, N failed``, is not recorded here.
+Every own check passed (below), every bad input of the own checks failed as it must, and the
+run ended at 01:19 (221 min) with:
+
+::
+
+    signoff: 14 steps, 0 failed
 
 The lock was compared in this clone (``lock 2 of 2 items passed`` at both levels). A separate
 ``signoff run --release`` was not run on this build; r21 ran it on 751577e and passed at both levels.
