@@ -31,7 +31,9 @@ handoff-views:
 # Constraints of every mode that sign-off reads, each with the project's files it sources written
 # in, so that it stands alone but for the sign-off's port budget procedures.
 HANDOFF_MODES = $(PYTHON) -c 'import sys, tomllib; \
-  [print(mode["name"], *mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]'
+  config = tomllib.load(open(sys.argv[1], "rb")); included = config.get("include", []); \
+  files = [sys.argv[1]] + ([included] if isinstance(included, str) else included); \
+  [print(mode["name"], *mode["sdc"]) for path in files for mode in tomllib.load(open(path, "rb")).get("mode", [])]'
 HANDOFF_INLINE = awk 'function emit(file, line, word) { \
   while ((getline line < file) > 0) { \
     if (line ~ /^source constraints\//) { split(line, word, " "); emit(word[2]) } else print line }; \
