@@ -323,16 +323,25 @@ Only word accesses are accepted. A transfer gets an ERROR response when
 * ``hsize`` is not 3'b010, or ``haddr[1:0]`` is not 0,
 * the address is not mapped (every gap in the map below),
 * it writes a read-only register or reads a write-only one,
-* it goes to a core-side address while ``HSTATUS.CORE_RESET`` is 1, or ``HSTATUS.CORE_RESET``
-  rises while it waits for the core,
+* it goes to a core-side address while ``HSTATUS.CORE_RESET`` is 1,
+* a core reset meets it before the core has executed it,
 * it reads a capture buffer that is recording.
 
 The first three cases, and a core-side access that starts while ``HSTATUS.CORE_RESET`` is 1, are
 decided in the hclk domain in the address phase, and the ERROR follows with no wait states. A
-core reset that begins while an access waits, and a refused capture read, which the core decides,
-end the wait states with ERROR. ERROR is always the two-cycle response, ``hreadyout`` = 0 with
-``hresp`` = 1 and then ``hreadyout`` = 1 with ``hresp`` = 1. A transfer refused for its size,
-address, access type or a recording buffer changes nothing.
+core reset that meets an access whose write data is still being taken, or whose request has not
+yet been raised, ends it with ERROR from the hclk side. Once the request is raised, only the core
+answers: a refused capture read, and a request that the core sees while it is in reset, end the
+wait states with ERROR. ERROR is always the two-cycle response, ``hreadyout`` = 0 with ``hresp`` = 1
+and then ``hreadyout`` = 1 with ``hresp`` = 1.
+
+A core-side access that ends with ERROR has had no effect. One that ends with OKAY has taken
+effect exactly once, unless a core reset meets it, which may then undo the effect as it undoes
+the settings (``HSTATUS.CORE_RESET`` shows that reset). This holds for a core reset of any length
+at any point of an access, and for the first access after each reset. It covers every effect in
+the top's core reset domain: the settings, the commands, the prototype coefficient store and the
+capture buffers. The one exception is a high ``EQ_COEF`` write, which lands in a partition (see
+Requests that meet).
 
 The hclk registers answer with no wait states. Write data is taken in the data phase, and a read
 of ``SCRATCH`` right after a write to it returns the new value. Every other mapped address is a
@@ -344,8 +353,12 @@ coefficient or capture access, the time until a swap takes effect for a swap com
 core-side access that follows another at once, the return of the previous acknowledge to 0. A
 swap command waits about one frame while frames run.
 
-The core executes a request only after it has seen the request low since its own reset, and a
-request withdrawn by ``hresetn`` is abandoned. After ``hresetn`` the hclk end raises no new
+The core executes a request only after its previous acknowledge has fallen, and a request
+withdrawn by ``hresetn`` is abandoned. The acknowledge and its error bit are not reset by a core
+reset, so an access that the core acknowledged before the reset still ends with its own response.
+A request that the core sees while it is in reset and has not acknowledged is answered there with
+ERROR, because nothing of it can take effect any more. A ``FIR_COEF`` word is acknowledged in the
+cycle its SRAM write is granted, since the write then happens whatever follows. After ``hresetn`` the hclk end raises no new
 request until the acknowledge has been low for 7 hclk cycles, so a core-side access right after
 ``hresetn`` waits 11 cycles. The hclk registers run on a clock gate that opens for a ``SCRATCH``
 write, for taking a core-side access's address and then its write data, and in reset.
@@ -599,7 +612,8 @@ through ``hresetn``.
        partition p's loading bank.
    * - ``CAP0``, ``CAP1`` word w
      - A read returns bits 31:0 (low) or 63:32 (high) of word w. For buffer 1 that is
-       ``tdata[31:0]`` or ``tdata[63:32]``. Words at or above ``CAP_COUNT`` hold older contents.
+       ``tdata[31:0]`` or ``tdata[63:32]``. Words at or above ``CAP_COUNT`` hold older contents,
+       or words of a capture that a core reset stopped.
 
 Requests that meet
 ------------------
@@ -655,9 +669,16 @@ hardware event or a reset can meet another on one address or resource.
    * - ``ALIGN_ARRIVALn`` read while the marker is recorded
      - The order is free. The read returns valid = 0 or the final count, never a mix.
    * - core-side access and a core reset
-     - ERROR if ``HSTATUS.CORE_RESET`` is 1 when the access starts or rises while it waits. An
-       access acknowledged before the reset completes with OKAY, and the reset may then undo its
-       effect.
+     - ERROR if ``HSTATUS.CORE_RESET`` is 1 when the access starts, or if the core is in reset
+       when it sees the request and has not yet acknowledged it. Such an access has had no
+       effect. An access acknowledged before the reset completes with OKAY, also while
+       ``HSTATUS.CORE_RESET`` is 1, and the reset may then undo its effect. A request that reaches
+       the core only after the reset is executed and completes with OKAY.
+   * - high ``EQ_COEF`` write and a core reset
+     - The word may or may not be stored, whatever the response. The partition's core reset is
+       released by its own synchronizer, a cycle apart from the top's, and the partition writes
+       the word two or three cycles after the top acknowledges it. Software writes the equalizer
+       coefficients again after every core reset.
    * - core-side access and ``hresetn``
      - The access is abandoned. Whether a write takes effect is free, and software repeats it.
        A request is never executed twice.

@@ -829,9 +829,9 @@ is asserted.
        side, which loses lock and returns to ``WAIT``. ``m_axis_tvalid`` is 0. AHB accesses to
        core-side addresses get an ERROR response while ``HSTATUS.CORE_RESET`` reads 1, which lasts
        beyond the core reset so that the hclk side always sees it (interface, Register map). The
-       hclk registers keep their values. The core executes no request until it has seen the
-       request low after its own reset, so a request that was pending when the reset asserted is
-       never executed after it. After the reset, software re-swaps or reloads the coefficients (the
+       hclk registers keep their values. A request that the core sees during its reset is
+       answered there with ERROR unless it was acknowledged before, and is never executed after
+       it (Register handshake). After the reset, software re-swaps or reloads the coefficients (the
        SRAMs keep their contents, but the active banks are 0 again), sets its settings and arms.
    * - ``laneN_rst_n``
      - Lane N's lane side loses lock and clears, and partition N's read side clears and reports
@@ -846,6 +846,72 @@ is asserted.
        every setting and runs on. A core-side access that was waiting is abandoned. The core end
        of the handshake returns to idle when it sees the request fall, and the hclk end raises no
        new request until it has seen the acknowledge low (interface, AHB-Lite port).
+
+Register handshake
+------------------
+
+Every core-side register access crosses from hclk to the core and back through a four-phase
+handshake between ``ahb_regs`` and ``core_regs``. The hclk end holds address and write data, raises
+``core_req`` and waits for the synchronized ``ack``. The core end takes the request, executes it,
+raises ``ack`` with ``err`` and the read data once the access has taken effect, and lowers ``ack``
+when it sees the request fall. Release 1.1 changes three things in this handshake, so that an
+access that ends with ERROR has never had an effect (interface, AHB-Lite port).
+
+* ``ack`` and ``err`` are not cleared by the core reset. They belong to the request, and only the
+  request falling clears them. An access that the core acknowledged before a reset therefore
+  still ends with OKAY, also while ``HSTATUS.CORE_RESET`` is 1.
+* During its reset the core answers a request that it sees and has not acknowledged with
+  ``ack`` = 1 and ``err`` = 1. Nothing of such a request can take effect any more, because every
+  effect that it may have started (a setting, a command's pulse, a swap request) is in the core
+  reset domain and is cleared by the same reset. The core takes a new request only when
+  ``ack`` is 0, which replaces 1.0's flag for a request seen low since the reset.
+* A ``FIR_COEF`` word is acknowledged in the cycle in which the store grants its write. The store
+  registers the write enable in that cycle and writes the SRAM at the next edge whatever follows,
+  so the acknowledge and the write can no longer be split by a reset.
+
+The hclk end no longer ends a waiting access when ``HSTATUS.CORE_RESET`` rises, because only the
+core knows whether the access has taken effect. It still answers with ERROR at once when the
+reset is seen before the request is raised (while the write data is taken, or while it waits for
+the previous acknowledge to fall), and a new core-side access while ``HSTATUS.CORE_RESET`` reads 1
+gets ERROR in its address phase.
+
+1.0 had two ways to end with ERROR after an effect. A request that reached the core just after a
+short core reset was executed once the stretched ``in_reset`` fell, while the hclk end, which saw
+``in_reset`` rise, had already answered ERROR (seen with hclk at 312.5 and 250 MHz). And a
+coefficient word could be written while the reset cleared the ``ack`` that announced it (hclk at
+500 MHz). With the changes above both end with OKAY and the effect, or with ERROR and none.
+
+.. list-table:: Handshake timing, in edges of each clock
+   :header-rows: 1
+   :widths: 46 54
+
+   * - step
+     - edges
+   * - ``core_req`` rises to ``req_sync`` in the core
+     - 2 core edges (3 if the first flop resolves late)
+   * - ``req_sync`` to execution (``C_IDLE``, ``C_EXEC``)
+     - 2 core edges, setting written and ``ack`` raised at the second
+   * - ``FIR_COEF`` high write, ``C_EXEC`` to the grant
+     - 1 core edge plus one broadcast slot at most (2 edges)
+   * - ``ack`` to ``ack_sync`` in hclk, then the response
+     - 2 hclk edges (3), then 1 hclk edge
+   * - request seen during the core reset to ``ack`` = 1 with ``err``
+     - 1 core edge
+   * - ``core_req`` falls to ``ack`` = 0
+     - 3 core edges (4)
+   * - ``in_reset`` after the core reset ends
+     - 7 core edges, so hclk sees even a one-edge reset
+   * - settle after ``hresetn`` before the first request
+     - ``ack_sync`` low for 7 hclk edges
+
+The design, and the proof of this rule, assume that the core clock runs while the core is in reset
+and that every hclk period holds at least one core edge (the specification's clocks give 2.25).
+The settle count after ``hresetn`` rests on that: a request that ``hresetn`` withdrew is seen low
+by the core within 3 of its edges, so within 3 hclk periods, its ``ack`` falls or is never raised
+one core edge later, and the synchronizer shows that within 3 more hclk edges, inside the 7 that the
+hclk end waits. With the core clock stopped, the hclk end could settle, raise a new request and
+take the old acknowledge for its answer. A core clock that stops while an access waits holds the
+bus until it runs again.
 
 Clock trees and port timing
 ---------------------------
