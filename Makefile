@@ -119,17 +119,24 @@ ci-model-test:
 ci-unit:
 	$(call ci_part,unit,$(MAKE) -S unit THREADS=2)
 
-ci-signoff-design:
-	$(call ci_part,signoff-design,$(CI_SIGNOFF) signoff/degu_chn.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design)
+ci-signoff-design: ci-eco-sources
+	$(call ci_part,signoff-design,$(CI_SIGNOFF) signoff/degu_chn.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design \
+	  && $(CI_SIGNOFF) signoff/degu_chn_eco.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design_eco)
 
-ci-signoff-bench:
-	$(call ci_part,signoff-bench,$(CI_SIGNOFF) signoff/degu_chn.toml --only bench -j 2 --out $(BUILD)/signoff/ci_bench)
+# Bench, mutants and coverage judge the design of release 1.1, the 1.0 sources with the patches of
+# eco/. Release 1.0's own results on its locked RTL and bench stand in its records.
+ci-signoff-bench: ci-eco-sources
+	$(call ci_part,signoff-bench,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only bench -j 2 --out $(BUILD)/signoff/ci_bench)
 
-ci-signoff-mutants:
-	$(call ci_part,signoff-mutants,$(CI_SIGNOFF) signoff/degu_chn.toml --only mutants -j $(CI_MUTANT_THREADS) --out $(BUILD)/signoff/ci_mutants)
+ci-signoff-mutants: ci-eco-sources
+	$(call ci_part,signoff-mutants,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only mutants -j $(CI_MUTANT_THREADS) --out $(BUILD)/signoff/ci_mutants)
 
-ci-signoff-coverage:
-	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
+ci-signoff-coverage: ci-eco-sources
+	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
+
+.PHONY: ci-eco-sources
+ci-eco-sources:
+	@$(MAKE) -S --no-print-directory eco-sources >/dev/null
 
 ci-checks-rtl:
 	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad)
@@ -164,26 +171,42 @@ ci-flow-cases: ci-flow-place
 ci-checks-placed: ci-flow-place
 	$(call ci_part,checks-placed,$(MAKE) -S checks-slvt checks-scan checks-slvt-bad checks-scan-bad)
 
-# Sign-off: both levels to GDS, the sign-off command on each, then the project's own checks. Every
-# step runs, however an earlier one ended, and the last line counts the steps that failed. A level
-# whose misses all stand in signoff/pending ends SIGNOFF OPEN, which counts as passed here.
+# Sign-off: release 1.0's levels to GDS and the register port ECO on its routed top (eco/), the
+# sign-off command on each of the three configurations, then the project's own checks on 1.0 and
+# on the ECO. The steps run side by side under make -k, each with its output in
+# build/signoff_steps/STEP.log, printed in order at the end. Every step runs, however another
+# ended, and the last line counts the steps that failed. A level whose misses all stand in
+# signoff/pending ends SIGNOFF OPEN, which counts as passed here.
 SIGNOFF_STEPS = signoff-chn_part signoff-degu_chn checks-xcheck checks-slvt checks-slvt-degu_chn \
   checks-scan checks-scan-degu_chn checks-flat checks-clocks checks-gray checks-power checks-bad \
-  checks-flat-bad checks-power-bad
-signoff: handoff
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) -k --no-print-directory $$step CHECKS_PART_DB=$(BUILD)/chn_part/final.odb \
-	    CHECKS_TOP_DB=$(BUILD)/degu_chn/final.odb || { echo "== $$step failed"; failed=$$((failed+1)); }; \
+  checks-flat-bad checks-power-bad $(ECO_SIGNOFF_STEPS)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_THREADS ?= 4
+SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
+
+signoff: handoff eco-handoff
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
+	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) eco-flat-libraries
+	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
+	failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log; \
+	  grep -qx passed $(SIGNOFF_STEP_DIR)/$$step.verdict 2>/dev/null || { echo "== $$step failed"; failed=$$((failed+1)); }; \
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
 
+signoff-step-%:
+	@start=$$(date +%s); \
+	  $(MAKE) -k --no-print-directory $* CHECKS_PART_DB=$(BUILD)/chn_part/final.odb \
+	    CHECKS_TOP_DB=$(BUILD)/degu_chn/final.odb >$(SIGNOFF_STEP_DIR)/$*.log 2>&1 \
+	  && echo passed >$(SIGNOFF_STEP_DIR)/$*.verdict || echo failed >$(SIGNOFF_STEP_DIR)/$*.verdict; \
+	  echo "signoff step $*: $$(cat $(SIGNOFF_STEP_DIR)/$*.verdict) after $$(( $$(date +%s) - start )) s"
+
 .PHONY: signoff-chn_part signoff-degu_chn
 signoff-chn_part:
-	signoff run signoff/chn_part.toml --out $(BUILD)/signoff/chn_part
+	signoff run signoff/chn_part.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/chn_part
 
 signoff-degu_chn:
-	signoff run signoff/degu_chn.toml --out $(BUILD)/signoff/degu_chn
+	signoff run signoff/degu_chn.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
