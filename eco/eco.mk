@@ -30,7 +30,7 @@ ECO_CHECK_VARS = CHECKS_DIR=build/checks/eco CHECKS_TOP_DB=$(ECO_TOP)/final.odb 
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef CHECKS_POWER_TOP=$(ECO_TOP)/final \
   'CHECKS_RTL=$(ECO_RTL)'
 ECO_CHECKS = xcheck slvt-degu_chn scan-degu_chn flat clocks gray power
-ECO_SIGNOFF_STEPS = signoff-degu_chn_eco $(addprefix eco-checks-,$(ECO_CHECKS))
+ECO_SIGNOFF_STEPS = eco-1v0-sums signoff-degu_chn_eco $(addprefix eco-checks-,$(ECO_CHECKS))
 
 .PHONY: signoff-degu_chn_eco eco-flat-libraries eco-handoff $(addprefix eco-checks-,$(ECO_CHECKS))
 
@@ -42,3 +42,22 @@ eco-flat-libraries:
 
 $(addprefix eco-checks-,$(ECO_CHECKS)): eco-checks-%: eco-sources
 	@$(MAKE) --no-print-directory checks-$* $(ECO_CHECK_VARS)
+
+# Release 1.0's stage sums (eco/release_1_0.sums, written by make eco-1v0-sums-write from the
+# build of run r25). A 1.0 stage of this build whose sum differs was not rebuilt from 1.0's inputs.
+ECO_1V0_SUMS := eco/release_1_0.sums
+ECO_1V0_STAGES = $(foreach level,chn_part degu_chn,$(addprefix build/$(level)/,sources.sum netlist.sum synth.sum \
+  floorplan.sum place.sum cts.sum grt.sum route.sum eco.sum final.sum abstract.sum))
+
+.PHONY: eco-1v0-sums eco-1v0-sums-write
+eco-1v0-sums:
+	@differ=0; while read sum file; do \
+	  if [ "$$(cat build/$$file 2>/dev/null)" = "$$sum" ]; then echo "same $$file"; \
+	  else echo "FAIL $$file differs from release 1.0"; differ=$$((differ+1)); fi; \
+	done < <(grep -v '^#' $(ECO_1V0_SUMS)); \
+	[ $$(grep -vc '^#' $(ECO_1V0_SUMS)) -eq $(words $(ECO_1V0_STAGES)) ] || { echo "FAIL $(ECO_1V0_SUMS) is incomplete"; differ=1; }; \
+	echo "release 1.0 stage sums: $$differ differ"; [ $$differ -eq 0 ]
+
+eco-1v0-sums-write:
+	@{ echo "# Release 1.0's stage sums, written by make eco-1v0-sums-write from the build of run r25"; \
+	  for file in $(ECO_1V0_STAGES); do echo "$$(cat $$file) $${file#build/}"; done; } >$(ECO_1V0_SUMS)
