@@ -177,10 +177,13 @@ ci-checks-placed: ci-flow-place
 # build/signoff_steps/STEP.log, printed in order at the end. Every step runs, however another
 # ended, and the last line counts the steps that failed. A level whose misses all stand in
 # signoff/pending ends SIGNOFF OPEN, which counts as passed here.
-SIGNOFF_STEPS = signoff-chn_part signoff-degu_chn checks-xcheck checks-slvt checks-slvt-degu_chn \
-  checks-scan checks-scan-degu_chn checks-flat checks-clocks checks-gray checks-power checks-bad \
-  checks-flat-bad checks-power-bad $(ECO_SIGNOFF_STEPS)
-SIGNOFF_JOBS ?= 4
+# The longest steps come first. The top's sign-off runs wait for the partition's, whose whole run
+# their levels check reads.
+SIGNOFF_STEPS = signoff-chn_part checks-power eco-checks-power signoff-degu_chn signoff-degu_chn_eco \
+  checks-scan-degu_chn eco-checks-scan-degu_chn checks-flat eco-checks-flat checks-clocks eco-checks-clocks \
+  checks-gray eco-checks-gray checks-xcheck eco-checks-xcheck checks-slvt checks-slvt-degu_chn \
+  eco-checks-slvt-degu_chn checks-scan checks-bad checks-flat-bad checks-power-bad eco-1v0-sums
+SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
@@ -193,6 +196,8 @@ signoff: handoff eco-handoff
 	  grep -qx passed $(SIGNOFF_STEP_DIR)/$$step.verdict 2>/dev/null || { echo "== $$step failed"; failed=$$((failed+1)); }; \
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
+
+signoff-step-signoff-degu_chn signoff-step-signoff-degu_chn_eco: signoff-step-signoff-chn_part
 
 signoff-step-%:
 	@start=$$(date +%s); \

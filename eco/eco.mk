@@ -30,7 +30,6 @@ ECO_CHECK_VARS = CHECKS_DIR=build/checks/eco CHECKS_TOP_DB=$(ECO_TOP)/final.odb 
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef CHECKS_POWER_TOP=$(ECO_TOP)/final \
   'CHECKS_RTL=$(ECO_RTL)'
 ECO_CHECKS = xcheck slvt-degu_chn scan-degu_chn flat clocks gray power
-ECO_SIGNOFF_STEPS = eco-1v0-sums signoff-degu_chn_eco $(addprefix eco-checks-,$(ECO_CHECKS))
 
 .PHONY: signoff-degu_chn_eco eco-flat-libraries eco-handoff $(addprefix eco-checks-,$(ECO_CHECKS))
 
