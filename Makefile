@@ -206,6 +206,15 @@ signoff-step-%:
 	  && echo passed >$(SIGNOFF_STEP_DIR)/$*.verdict || echo failed >$(SIGNOFF_STEP_DIR)/$*.verdict; \
 	  echo "signoff step $*: $$(cat $(SIGNOFF_STEP_DIR)/$*.verdict) after $$(( $$(date +%s) - start )) s"
 
+# The release bars on each configuration, side by side, after make signoff
+RELEASE_CONFIGS = chn_part degu_chn degu_chn_eco
+.PHONY: signoff-release $(addprefix signoff-release-,$(RELEASE_CONFIGS))
+signoff-release: $(addprefix signoff-release-,$(RELEASE_CONFIGS))
+
+$(addprefix signoff-release-,$(RELEASE_CONFIGS)): signoff-release-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$*_release >$(BUILD)/signoff/$*_release.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff/$*_release.log; exit $$status
+
 .PHONY: signoff-chn_part signoff-degu_chn
 signoff-chn_part:
 	signoff run signoff/chn_part.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/chn_part
