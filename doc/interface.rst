@@ -354,11 +354,13 @@ core-side access that follows another at once, the return of the previous acknow
 swap command waits about one frame while frames run.
 
 The core executes a request only after its previous acknowledge has fallen, and a request
-withdrawn by ``hresetn`` is abandoned. The acknowledge and its error bit are not reset by a core
-reset, so an access that the core acknowledged before the reset still ends with its own response.
-A request that the core sees while it is in reset and has not acknowledged is answered there with
-ERROR, because nothing of it can take effect any more. A ``FIR_COEF`` word is acknowledged in the
-cycle its SRAM write is granted, since the write then happens whatever follows. After ``hresetn`` the hclk end raises no new
+withdrawn by ``hresetn`` is abandoned. The core's copy of the request, its read data, the
+acknowledge and its error bit are not reset by a core reset, so an access that the core
+acknowledged before the reset still ends with its own response and data. A request that the core
+sees while it is in reset and has not acknowledged is answered there with ERROR, because nothing
+of it can take effect any more: a setting, command, grant or staged half that meets the first
+reset cycle is not taken. A ``FIR_COEF`` word is acknowledged in the cycle its SRAM write is
+granted, since the write then happens whatever follows. After ``hresetn`` the hclk end raises no new
 request until the acknowledge has been low for 7 hclk cycles, so a core-side access right after
 ``hresetn`` waits 11 cycles. The hclk registers run on a clock gate that opens for a ``SCRATCH``
 write, for taking a core-side access's address and then its write data, and in reset.
@@ -477,8 +479,11 @@ Bits not listed below read as 0 and ignore writes. Reset values of core register
 ``HSTATUS`` bit 0 (``CORE_RESET``) is 1 while the core logic is in reset, as seen in the hclk
 domain through a synchronizer. It rises a few hclk cycles after the core reset asserts. In the core
 domain it stays 1 for 7 core cycles after the core reset ends, and the synchronizer adds its delay,
-so the hclk side sees even the shortest core reset. A core-side access is served from the first
-hclk cycle in which it reads 0.
+so the hclk side sees even the shortest core reset, a pulse of 9 core cycles (8 ns), for any hclk
+period up to 8 ns less the synchronizer's window. The bit is not sticky. Software that must know
+whether a core reset met an access that ended with OKAY reads a setting back, since every setting
+then holds its reset value. A core-side access is served from the first hclk cycle in which it
+reads 0.
 
 .. list-table:: ``CTRL`` and ``CMD``
    :header-rows: 1
@@ -681,7 +686,13 @@ hardware event or a reset can meet another on one address or resource.
        coefficients again after every core reset.
    * - core-side access and ``hresetn``
      - The access is abandoned. Whether a write takes effect is free, and software repeats it.
-       A request is never executed twice.
+       A request is never executed twice. An abandoned ``FIR_SWAP`` is dropped unless the swap
+       had already happened, and an ``EQ_SWAP`` may already have changed ``STATUS.EQ_BANK``, so
+       software reads ``STATUS`` and repeats a swap only if its bank has not changed.
+   * - ``CMD`` with a trigger and a swap, and a core reset while the swap waits
+     - ERROR. The capture that the trigger started stops, and ``CAP_COUNT`` and ``DONE`` clear.
+       The words that it stored before the reset lie at or above the new count, where a buffer
+       holds older contents.
    * - lane reset and the realign handshake
      - The handshake waits until the lane reset has ended, then completes.
    * - lane reset, lock loss or lane error while ``ALIGNED``

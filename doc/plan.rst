@@ -859,12 +859,17 @@ access that ends with ERROR has never had an effect (interface, AHB-Lite port).
 
 * ``ack`` and ``err`` are not cleared by the core reset. They belong to the request, and only the
   request falling clears them. An access that the core acknowledged before a reset therefore
-  still ends with OKAY, also while ``HSTATUS.CORE_RESET`` is 1.
+  still ends with OKAY, also while ``HSTATUS.CORE_RESET`` is 1. The request synchronizer, the
+  copy of the request and the read data were never reset, and the read data load only while an
+  access is served, so they too hold through the reset.
 * During its reset the core answers a request that it sees and has not acknowledged with
   ``ack`` = 1 and ``err`` = 1. Nothing of such a request can take effect any more, because every
   effect that it may have started (a setting, a command's pulse, a swap request) is in the core
-  reset domain and is cleared by the same reset. The core takes a new request only when
-  ``ack`` is 0, which replaces 1.0's flag for a request seen low since the reset.
+  reset domain and is cleared by the same reset. At the first reset edge, which may be the one
+  that executes the request, the settings take their reset values, the coefficient store's
+  registered write enable clears, and the two staging registers of the coefficient low halves,
+  which are not reset, are masked so that they keep their word. The core takes a new request only
+  when ``ack`` is 0, which replaces 1.0's flag for a request seen low since the reset.
 * A ``FIR_COEF`` word is acknowledged in the cycle in which the store grants its write. The store
   registers the write enable in that cycle and writes the SRAM at the next edge whatever follows,
   so the acknowledge and the write can no longer be split by a reset.

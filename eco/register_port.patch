@@ -116,3 +116,20 @@
                ack <= 1'b1;
                state <= C_ACK;
              end
+@@ -325,12 +326,13 @@
+     end
+   end
+ 
+-  // staged low halves
++  // Staged low halves. They are not reset, so a write that meets the reset must not load them:
++  // it is answered with an error.
+   always_ff @(posedge clk) begin
+-    if (exec && hit_fir && cmd_write && !half) begin
++    if (exec && rst_n && hit_fir && cmd_write && !half) begin
+       fir_stage <= cmd_wdata;
+     end
+-    if (exec && hit_eq && cmd_write && !half) begin
++    if (exec && rst_n && hit_eq && cmd_write && !half) begin
+       eq_stage <= cmd_wdata;
+     end
+   end
