@@ -345,8 +345,10 @@ Requests that meet).
 
 The hclk registers answer with no wait states. Write data is taken in the data phase, and a read
 of ``SCRATCH`` right after a write to it returns the new value. Every other mapped address is a
-core-side register. Its address and write data are held in the hclk domain, a four-phase request
-crosses into the core, and ``hreadyout`` stays 0 until the acknowledge has crossed back. The
+core-side register. Its address and write data are held in the hclk domain from the moment its
+request is raised, a four-phase request crosses into the core, and ``hreadyout`` stays 0 until
+the acknowledge has crossed back. The write data are taken at that launch, so a master holds
+``hwdata`` through the wait states, as AHB-Lite requires. The
 number of wait states is not fixed, and a testbench must accept any count. It is made of two
 synchronizer passes, the core's own action (one cycle for a setting, a free SRAM cycle for a
 coefficient or capture access, the time until a swap takes effect for a swap command) and, for a

@@ -870,6 +870,12 @@ access that ends with ERROR has never had an effect (interface, AHB-Lite port).
   registered write enable clears, and the two staging registers of the coefficient low halves,
   which are not reset, are masked so that they keep their word. The core takes a new request only
   when ``ack`` is 0, which replaces 1.0's flag for a request seen low since the reset.
+* The request registers towards the core (``core_addr``, ``core_write``, ``core_wdata``) load only
+  when a request is raised. The address phase goes into a bus-side copy, and the write data come
+  from the bus at the launch, since the data phase is held in wait states until then. A request
+  that ``hresetn`` withdrew can still be taken by the core for up to 3 of its edges, and in 1.0
+  the first access after ``hresetn`` could already have put its address there. The launch waits
+  for the settle count, so the withdrawn request finds its own address and data.
 * A ``FIR_COEF`` word is acknowledged in the cycle in which the store grants its write. The store
   registers the write enable in that cycle and writes the SRAM at the next edge whatever follows,
   so the acknowledge and the write can no longer be split by a reset.
