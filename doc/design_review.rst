@@ -290,3 +290,112 @@ says what must show it.
      - minor
      - The plan's wording follows the constraints, and the 30 ps is stated as an aim.
      - sign-off port skew, 24.3 ps in r17
+
+Release 1.1: the register port
+------------------------------
+
+Release 1.1 changes the register handshake so that an access that ends with ERROR has had no
+effect (plan, Register handshake). The job was first reviewed against the requirements, the
+released RTL and the sign-off command's rules (rows R1 to R5). The changed plan and interface
+were then given, with the requirements, to a reviewer with no part in them, who worked cases
+through the documents alone (rows R6 to R10). Row R11 is the counterexample of the proof's first
+run on the patched RTL. Bench runs here are those of the ECO configuration
+(``signoff/degu_chn_eco.toml``), whose bench is 1.0's with the patch ``eco/bench_reset_sweep.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A high ``EQ_COEF`` write is acknowledged by the top and written by the partition two or
+       three cycles later. The partition's core reset comes from its own synchronizer and can
+       land between the two, so no logic at the top can make ERROR mean no effect for it.
+     - serious
+     - The rule covers the top's core reset domain. ``EQ_COEF`` has its own row in the
+       interface's table: the word may or may not be stored, and software writes the equalizer
+       coefficients again after every core reset.
+     - the interface row, and the sweep's ``FIR_COEF`` case for the top's own store
+   * - R2
+     - With both clocks free, a proof can hold the core clock still while ``hresetn`` pulses, so
+       that the hclk end settles and completes a second access with the first one's data.
+     - serious
+     - The proof assumes at least one core edge in every hclk period, and the plan states it
+       beside the settle count that relies on it.
+     - ``make proofs`` (register_port)
+   * - R3
+     - After the reset synchronizer a core reset lasts at least two core cycles and
+       ``in_reset`` eight, so at hclk 500 MHz an ``ALIGN_RELEASE`` sweep never fails on 1.0, and a
+       setting met by a reset reads its reset value whatever the response.
+     - serious
+     - The sweep runs at hclk 500, 312.5 and 250 MHz. ``ALIGN_RELEASE`` reads 64 after ERROR and
+       the new value or 64 after OKAY, and a ``FIR_COEF`` word, which is not reset, must keep its
+       old value after ERROR.
+     - bench sweep, failing on the 1.0 RTL (``make eco-sweep-1v0-fails``) and passing on the
+       patched RTL and both netlists
+   * - R4
+     - ``[frozen] except`` takes the names that the check prints. New gates never appear there,
+       while removed start cells and added flops do.
+     - medium
+     - ``except`` lists the removed start cells and the added flops as a first run printed them.
+       New cells are bounded by a ``cells_added`` goal.
+     - the ECO configuration's frozen and goals checks
+   * - R5
+     - CI took 23.7 minutes under load, and a further bench build and a two-clock proof would
+       add to it.
+     - medium
+     - CI's bench, mutants and coverage parts judge the ECO configuration instead of adding
+       parts, and the proof's limit ends before the partition's flow does.
+     - CI's measured time, with the machine's load
+   * - R6
+     - A read acknowledged just before a core reset could end with OKAY and cleared data, and a
+       cleared request synchronizer could let the request be executed twice, if those registers
+       were reset.
+     - serious
+     - None was reset in the RTL. The plan and the interface now say that the request
+       synchronizer, the request copy, the read data, ``ack`` and ``err`` hold through a core
+       reset.
+     - the proof's read-data and executed-once properties
+   * - R7
+     - A low-half ``FIR_COEF`` or ``EQ_COEF`` write executed in the first reset cycle loads the
+       staging register, which is never reset, and is answered with ERROR, so a later high
+       write stores the wrong low half.
+     - medium
+     - The staging registers do not load while the core reset is asserted. The store's
+       registered write enable, cleared by the reset, already kept a grant in that cycle from
+       writing.
+     - the proof's staging property; the sweep's ``FIR_COEF`` case
+   * - R8
+     - A ``CMD`` write with a trigger and a swap waits for the swap while the capture records. A
+       core reset then gives ERROR after words were stored in the buffer.
+     - medium
+     - The capture stops and ``CAP_COUNT`` clears with the reset, and words at or above the count
+       hold older contents. The interface has a row for this case.
+     - interface row (no run stores words and then resets)
+   * - R9
+     - After ``hresetn`` withdraws a swap, the advice to repeat the access can undo an
+       ``EQ_SWAP`` that already took effect.
+     - medium
+     - The interface says that an abandoned ``FIR_SWAP`` is dropped unless it already happened,
+       and that software reads ``STATUS`` before it repeats a swap.
+     - interface row (no run withdraws a swap)
+   * - R10
+     - ``HSTATUS.CORE_RESET`` is not sticky, and with hclk slower than about 125 MHz a core reset
+       of 9 core cycles can pass unseen.
+     - minor
+     - The interface gives the hclk period bound and says that software reads a setting back to
+       learn whether a reset met an OKAY access.
+     - documents only
+   * - R11
+     - With one core edge per hclk period, a request withdrawn by ``hresetn`` was still in the
+       core's synchronizer when the first access after ``hresetn`` put its address into the
+       request registers. The core took the old request with the new address and later
+       executed the new one as well.
+     - serious
+     - The request registers towards the core load only at a launch, which waits for the settle
+       count. The address phase goes into a bus-side copy.
+     - ``make proofs`` (register_port), whose first run on the patched RTL showed it
