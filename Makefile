@@ -139,7 +139,7 @@ ci-eco-sources:
 	@$(MAKE) -S --no-print-directory eco-sources >/dev/null
 
 ci-checks-rtl:
-	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad)
+	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad eco-sweep-1v0-fails)
 
 ci-proofs:
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)

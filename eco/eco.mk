@@ -60,3 +60,5 @@ eco-1v0-sums:
 eco-1v0-sums-write:
 	@{ echo "# Release 1.0's stage sums, written by make eco-1v0-sums-write from the build of run r25"; \
 	  for file in $(ECO_1V0_STAGES); do echo "$$(cat $$file) $${file#build/}"; done; } >$(ECO_1V0_SUMS)
+
+-include eco/bench.mk
