@@ -138,10 +138,10 @@ ci-signoff-coverage: ci-eco-sources
 ci-eco-sources:
 	@$(MAKE) -S --no-print-directory eco-sources >/dev/null
 
-ci-checks-rtl:
+ci-checks-rtl: ci-eco-sources
 	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad eco-sweep-1v0-fails)
 
-ci-proofs:
+ci-proofs: ci-eco-sources
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)
 
 # The partition's flow is built by one part at a time. The parts after it name the database they
