@@ -1,7 +1,8 @@
 # Equivalence proofs for mutants that no test can catch, each with a bad mutant that must fail,
-# and the register port proof on the patched RTL of release 1.1 (with its cover task) and on the
-# RTL of release 1.0, which must fail. Run from the repository root. A proof passes only when sby
-# ends PASS; FAIL, UNKNOWN, ERROR or a time-out is a failure.
+# and the register port proof on the patched RTL of release 1.1 (four property groups and a cover
+# task) and on the RTL of release 1.0 (its cases A and B), which must fail. Run from the
+# repository root. A proof passes only when sby ends PASS; FAIL, UNKNOWN, ERROR or a time-out is a
+# failure.
 
 FORMAL_DIR := build/formal
 FORMAL_SECONDS ?= 900
@@ -10,9 +11,10 @@ FORMAL_LIMITS := register_port:300
 
 # HARNESS:TASK
 PROOFS := frame_keep_equiv:twiddle2_keep fft_out_equiv:out_gate reorder_valid_equiv:valid_only \
-  fir_branch_equiv:fir_branch register_port:eco register_port:cover
+  fir_branch_equiv:fir_branch register_port:eco_error register_port:eco_okay register_port:eco_once \
+  register_port:eco_hang register_port:cover
 PROOFS_BAD := frame_keep_equiv:bad_keep fft_out_equiv:bad_out_gate reorder_valid_equiv:bad_reorder \
-  fir_branch_equiv:bad_branch register_port:release
+  fir_branch_equiv:bad_branch register_port:release register_port:release_b
 PROOF_MUTANTS := twiddle2_keep out_gate fir_branch bad_keep bad_out_gate bad_reorder bad_branch
 
 # $(call formal_run,EXPECTED): runs every HARNESS:TASK in $(runs), each must end EXPECTED

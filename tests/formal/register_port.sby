@@ -1,32 +1,43 @@
+# The patched RTL is proved in four tasks, one for each group of properties, so that each has a
+# smaller cone and its own time limit. The release tasks run the RTL of 1.0 with
+# hresetn held high after the start, release_b also with no core reset before the core takes a
+# coefficient write, and both must fail.
 [tasks]
-eco
-release
-cover
+eco_error eco_okay eco_once eco_hang: patched proof
+release release_b: proof old
+cover: patched
 
 [options]
-eco: mode prove
-release: mode prove
+proof: mode prove
 cover: mode cover
 cover: depth 40
 multiclock on
 
 [engines]
-eco: abc pdr
-release: abc pdr
+proof: abc pdr
 cover: smtbmc yices
 
 [script]
 # The proof's own models stand in for the clock gate cell and sync_2ff (register_port_cells.sv,
 # sync_2ff_late.sv).
 read_slang degu_pkg.sv clock_gate.sv ICGx1_ASAP7_75t_R.sv sync_2ff_late.sv ahb_regs.sv core_regs.sv --top ahb_regs --top core_regs
-read_verilog -sv -formal register_port.sv
+eco_error: read_verilog -sv -formal -DCHECK_ERROR register_port.sv
+eco_okay: read_verilog -sv -formal -DCHECK_OKAY register_port.sv
+eco_once: read_verilog -sv -formal -DCHECK_ONCE register_port.sv
+eco_hang: read_verilog -sv -formal -DCHECK_HANG register_port.sv
+cover: read_verilog -sv -formal -DCHECK_ERROR -DCHECK_OKAY -DCHECK_ONCE -DCHECK_HANG register_port.sv
+release: read_verilog -sv -formal -DHOLD_HRESETN -DCHECK_ERROR register_port.sv
+release_b: read_verilog -sv -formal -DHOLD_HRESETN -DCASE_B -DCHECK_ERROR register_port.sv
 hierarchy -top register_port
 proc
 flatten
-# The harness observes three nets of the two modules. opt_clean first merges the aliases of the
+# The harness observes six nets of the two modules. opt_clean first merges the aliases of the
 # harness wires, which connect -set would otherwise cut off from their readers.
 opt_clean
 connect -set accept_core u_ahb.accept_core
+connect -set launch_ok u_ahb.launch_ok
+connect -set abort u_ahb.abort
+connect -set ahb_state u_ahb.state
 connect -set take u_core.take
 connect -set hstatus_core_reset u_ahb.core_reset_sync
 # the synchronizers' late choices are free in every step, and nothing else is left undriven
@@ -51,9 +62,7 @@ ICGx1_ASAP7_75t_R.sv tests/formal/register_port_cells.sv
 tests/formal/register_port_edge.v
 tests/formal/sync_2ff_late.sv
 tests/formal/register_port.sv
-eco: ahb_regs.sv build/eco/rtl/ahb_regs.sv
-eco: core_regs.sv build/eco/rtl/core_regs.sv
-cover: ahb_regs.sv build/eco/rtl/ahb_regs.sv
-cover: core_regs.sv build/eco/rtl/core_regs.sv
-release: rtl/ahb_regs.sv
-release: rtl/core_regs.sv
+patched: ahb_regs.sv build/eco/rtl/ahb_regs.sv
+patched: core_regs.sv build/eco/rtl/core_regs.sv
+old: rtl/ahb_regs.sv
+old: rtl/core_regs.sv

@@ -4,8 +4,9 @@
 // Every step of the global clock is an instant at which hclk, core_clk, both or neither rise, and
 // the two clock inputs are 1 in the steps in which they rise. The proof script turns every flop
 // into a global-clock flop that loads in those steps. It is read with read_verilog -formal for
-// $global_clock and the free values, and the script drives accept_core, take and
-// hstatus_core_reset from the two modules' own nets.
+// $global_clock and the free values, and the script drives the nets of the two modules that it
+// watches. The defines CHECK_ERROR, CHECK_OKAY, CHECK_ONCE and CHECK_HANG select groups of
+// properties, and HOLD_HRESETN keeps hresetn high after the start.
 module register_port (
   input         hclk,
   input         core_clk,
@@ -14,25 +15,25 @@ module register_port (
   input         next_trans,
   input         next_write,
   input  [2:0]  next_select,
-  input  [9:0]  next_data,
+  input  [4:0]  next_data,
   input         pick,
   input         grant_choice,
   input         swap_choice,
   input         settle_choice,
   input         cap_rd_err,
-  input  [9:0]  fir_low,
-  input  [9:0]  fir_high,
-  input  [9:0]  cap_low,
-  input  [9:0]  cap_high
+  input  [4:0]  fir_low,
+  input  [4:0]  fir_high,
+  input  [4:0]  cap_low,
+  input  [4:0]  cap_high
 );
 
-  // Every transfer ends within 32 wait states. The longest is a read in the first cycle after
-  // hresetn: the old acknowledge falls and the settle count runs (11 cycles), the request crosses
-  // (3), a core reset and its 7-cycle stretch hold the take (9), the coefficient read waits for
-  // its grant and data (4), a second core reset answers it with an error, and the acknowledge
-  // crosses back (3). The launch and the first ERROR cycle take the rest. The proof holds with 33
-  // and fails with 32.
-  localparam WAIT_LIMIT = 33;
+  // Every transfer ends within 33 wait states. The longest is a read in the first cycle after
+  // hresetn: the withdrawn request is still taken and its acknowledge seen (5 cycles), the settle
+  // count runs (8), the new request crosses while a core reset and its 7-cycle stretch hold the
+  // take (10), the coefficient read waits for its grant and data (5), a second core reset answers
+  // it with an error (2), and the acknowledge crosses back (3). The proof holds with 34 and fails
+  // with 33.
+  localparam WAIT_LIMIT = 34;
 
   // address choices
   localparam SELECT_RELEASE = 3'd0;
@@ -45,9 +46,12 @@ module register_port (
   localparam SELECT_UNMAPPED = 3'd7;
 
   // nets of ahb_regs and core_regs, connected by the script
-  wire accept_core;
-  wire take;
-  wire hstatus_core_reset;
+  wire       accept_core;
+  wire       launch_ok;
+  wire       abort;
+  wire [1:0] ahb_state;
+  wire       take;
+  wire       hstatus_core_reset;
 
   // Every hclk period holds a core_clk rising edge, one at the same instant as the hclk edge
   // included. The settle count of ahb_regs after hresetn relies on it.
@@ -74,6 +78,22 @@ module register_port (
   always @(posedge hclk) begin
     hresetn <= hresetn_next;
   end
+
+`ifdef HOLD_HRESETN
+  reg hresetn_done = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      hresetn_done <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (hresetn_done) begin
+      assume (hresetn_next);
+    end
+  end
+`endif
 
   always @(posedge core_clk) begin
     rst_n <= rst_n_next;
@@ -103,15 +123,16 @@ module register_port (
   end
 
   // One tracked transfer, chosen at its address phase, writes a value that no other write uses.
-  // Data bits 31:10 are 0 in every write and read. No control decision looks at them, and
-  // bits 9:0 are enough to tell the tracked value apart, also after the ALIGN_RELEASE limits.
-  (* anyconst *) wire [9:0] tracked_low;
-  wire [31:0] tracked_value = {22'd0, tracked_low};
-  wire [63:0] fir_rdata = {22'd0, fir_high, 22'd0, fir_low};
-  wire [63:0] cap_rd_data = {22'd0, cap_high, 22'd0, cap_low};
+  // Data bits 31:5 are 0 in every write and read. The command bits are 4:0, and no other control
+  // decision looks at data. A tracked value above 1 stays apart from the other writes also after
+  // the ALIGN_RELEASE limits (0 becomes 1), and from its reset value 64.
+  (* anyconst *) wire [4:0] tracked_low;
+  wire [31:0] tracked_value = {27'd0, tracked_low};
+  wire [63:0] fir_rdata = {27'd0, fir_high, 27'd0, fir_low};
+  wire [63:0] cap_rd_data = {27'd0, cap_high, 27'd0, cap_low};
 
   always @* begin
-    assume (tracked_low > 10'd1 && tracked_low < 10'd1022 && tracked_low != 10'd64);
+    assume (tracked_low > 5'd1);
     assume (next_data != tracked_low);
   end
 
@@ -144,7 +165,7 @@ module register_port (
       data_phase <= ahb_trans;
       data_tracked <= choose;
       if (ahb_trans) begin
-        hwdata <= choose ? tracked_value : {22'd0, next_data};
+        hwdata <= choose ? tracked_value : {27'd0, next_data};
       end
     end
     if (choose) begin
@@ -336,17 +357,63 @@ module register_port (
 
   wire error_on = tracked_error || tracked_error_now;
 
-  // Which access the core takes: bundle_tag follows the address and control that ahb_regs holds
-  // for the core, bundle_raised says that a request has been raised for them.
+  // A launch is the hclk edge at which core_req rises, and in 1.1 the only one at which the request
+  // registers towards the core load. A read can launch in its address phase from H_IDLE, every
+  // other access in its data phase.
+  localparam H_IDLE = 2'd0;
+  localparam H_WDATA = 2'd1;
+  localparam H_LAUNCH = 2'd2;
+
+  wire launch = hresetn && launch_ok
+                && ((ahb_state == H_IDLE && accept_core && !ahb_write)
+                    || ((ahb_state == H_WDATA || ahb_state == H_LAUNCH) && !abort));
+  wire launch_edge = hclk && launch;
+  wire launch_tracked = (ahb_state == H_IDLE) ? choose : tracked_busy;
+
+  // Which request the core can take: bundle_tag says that the last launch was the tracked one,
+  // bundle_valid that there has been one. A request withdrawn by hresetn keeps its bundle.
   reg bundle_tag = 1'b0;
-  reg bundle_raised = 1'b0;
+  reg bundle_valid = 1'b0;
 
   always @(posedge hclk) begin
-    if (accept_core) begin
-      bundle_tag <= choose;
-      bundle_raised <= 1'b0;
-    end else if (core_req) begin
-      bundle_raised <= 1'b1;
+    if (launch) begin
+      bundle_tag <= launch_tracked;
+      bundle_valid <= 1'b1;
+    end
+  end
+
+  // A take must find the request registers unchanged since the core edge before it, as the
+  // synchronized request guarantees for a new request. A late take of a withdrawn request relies
+  // on the settle count instead.
+  reg launch_in_period = 1'b0;
+
+  always @($global_clock) begin
+    if (core_clk) begin
+      launch_in_period <= 1'b0;
+    end else if (launch_edge) begin
+      launch_in_period <= 1'b1;
+    end
+  end
+
+  wire fields_moving = launch_in_period || launch_edge;
+
+  // The checks above hold only if the request registers change at a launch and nowhere else.
+  reg [45:0] fields_before = 46'd0;
+  reg        launch_before = 1'b0;
+
+  always @($global_clock) begin
+    fields_before <= {core_addr, core_write, core_wdata};
+    launch_before <= launch_edge;
+  end
+
+  wire fields_loaded = {core_addr, core_write, core_wdata} != fields_before;
+
+  // the tracked request withdrawn by hresetn
+  reg withdrawn = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn && tracked_busy) begin
+      withdrawn <= 1'b1;
     end
   end
 
@@ -354,7 +421,10 @@ module register_port (
   reg       core_tracked = 1'b0;
   reg [1:0] tracked_takes = 2'd0;
   reg       stray_take = 1'b0;
+  reg       torn_take = 1'b0;
+  reg       late_take = 1'b0;
   reg [1:0] tracked_commits = 2'd0;
+  reg       low_committed = 1'b0;
   reg       effect_pending = 1'b0;
   reg       reset_met = 1'b0;
 
@@ -367,13 +437,22 @@ module register_port (
       if (bundle_tag && tracked_takes != 2'd3) begin
         tracked_takes <= tracked_takes + 2'd1;
       end
-      if (!bundle_raised && !core_req) begin
+      if (!bundle_valid) begin
         stray_take <= 1'b1;
+      end
+      if (fields_moving) begin
+        torn_take <= 1'b1;
+      end
+      if (bundle_tag && withdrawn) begin
+        late_take <= 1'b1;
       end
     end
     // the store has no reset, so a registered write enable always writes
     if (mem_we && fir_wdata[63:32] == tracked_value && tracked_commits != 2'd3) begin
       tracked_commits <= tracked_commits + 2'd1;
+    end
+    if (mem_we && fir_wdata[31:0] == tracked_value) begin
+      low_committed <= 1'b1;
     end
     if (!rst_n) begin
       effect_pending <= 1'b0;
@@ -417,18 +496,23 @@ module register_port (
 
   // the rule
   wire release_write = tracked_write && tracked_select == SELECT_RELEASE;
+  wire fir_low_write = tracked_write && tracked_select == SELECT_FIR_LOW;
   wire fir_high_write = tracked_write && tracked_select == SELECT_FIR_HIGH;
   wire command_write = tracked_write && tracked_select == SELECT_CMD;
   wire core_read = !tracked_write && tracked_is_core;
 
   always @* begin
-    // ERROR: no effect from the response on
+`ifdef CHECK_ERROR
+    // ERROR: no effect from the response on, and a low half that is never committed
     if (error_on && release_write) begin
       assert (align_release != tracked_value[9:0]);
     end
     assert (!(error_on && tracked_commits != 2'd0));
     assert (!(error_on && effect_pending));
+    assert (!(error_on && fir_low_write && low_committed));
+`endif
 
+`ifdef CHECK_OKAY
     // OKAY: executed exactly once unless a core reset met the access
     if (tracked_okay_now && tracked_is_core && !reset_met) begin
       assert (tracked_takes == 2'd1);
@@ -442,14 +526,21 @@ module register_port (
     if (tracked_okay_now && core_read) begin
       assert (read_recorded && hrdata == read_value);
     end
+`endif
 
-    // never twice, never a request that was not raised
+`ifdef CHECK_ONCE
+    // never twice, never a request that was not launched, never torn
     assert (tracked_takes <= 2'd1);
     assert (tracked_commits <= 2'd1);
     assert (!stray_take);
+    assert (!torn_take);
+    assert (!fields_loaded || launch_before);
+`endif
 
+`ifdef CHECK_HANG
     // the bus never hangs
     assert (wait_count < WAIT_LIMIT);
+`endif
   end
 
   // reachability: a core reset meets the tracked access in each phase
@@ -492,6 +583,35 @@ module register_port (
     cover (tracked_end && met_acknowledge && !hresp && fir_high_write);
     cover (tracked_okay_now && tracked_is_core && hstatus_core_reset);
     cover (tracked_end && hresp && error_in_reset);
+    cover (late_take);
+    cover (tracked_end && hresp && fir_low_write && tracked_takes != 2'd0);
   end
+
+`ifdef CASE_B
+  // Case B of release 1.0 alone: the tracked transfer is the first core-side access and a FIR_COEF
+  // high write, and no core reset acts or is seen by hclk from its address phase until the core
+  // takes it. Without the first condition an abandoned earlier access can answer it.
+  reg before_take = 1'b0;
+
+  always @($global_clock) begin
+    if (hclk && choose) begin
+      before_take <= 1'b1;
+    end else if (core_clk && rst_n && take && bundle_tag) begin
+      before_take <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (hclk && accept_core && !tracked_taken) begin
+      assume (choose);
+    end
+    if (choose) begin
+      assume (ahb_write && ahb_select == SELECT_FIR_HIGH);
+    end
+    if (choose || before_take) begin
+      assume (rst_n && !core_in_reset && !hstatus_core_reset);
+    end
+  end
+`endif
 
 endmodule
