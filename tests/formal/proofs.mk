@@ -1,8 +1,8 @@
 # Equivalence proofs for mutants that no test can catch, each with a bad mutant that must fail,
 # and the register port proof on the patched RTL of release 1.1 (four property groups and a cover
-# task) and on the RTL of release 1.0 (its cases A and B), which must fail. Run from the
-# repository root. A proof passes only when sby ends PASS; FAIL, UNKNOWN, ERROR or a time-out is a
-# failure.
+# task) and on the RTL of release 1.0 (its cases A and B and a staged low half), which must fail.
+# Run from the repository root. A proof passes only when sby ends PASS; FAIL, UNKNOWN, ERROR or a
+# time-out is a failure.
 
 FORMAL_DIR := build/formal
 FORMAL_SECONDS ?= 900
@@ -14,7 +14,7 @@ PROOFS := frame_keep_equiv:twiddle2_keep fft_out_equiv:out_gate reorder_valid_eq
   fir_branch_equiv:fir_branch register_port:eco_error register_port:eco_okay register_port:eco_once \
   register_port:eco_hang register_port:cover
 PROOFS_BAD := frame_keep_equiv:bad_keep fft_out_equiv:bad_out_gate reorder_valid_equiv:bad_reorder \
-  fir_branch_equiv:bad_branch register_port:release register_port:release_b
+  fir_branch_equiv:bad_branch register_port:release register_port:release_b register_port:release_low
 PROOF_MUTANTS := twiddle2_keep out_gate fir_branch bad_keep bad_out_gate bad_reorder bad_branch
 
 # $(call formal_run,EXPECTED): runs every HARNESS:TASK in $(runs), each must end EXPECTED

@@ -1,10 +1,10 @@
 # The patched RTL is proved in four tasks, one for each group of properties, so that each has a
-# smaller cone and its own time limit. The release tasks run the RTL of 1.0 with
-# hresetn held high after the start, release_b also with no core reset before the core takes a
-# coefficient write, and both must fail.
+# smaller cone and its own time limit. The release tasks run the RTL of 1.0 with hresetn held
+# high after the start and must fail: release on any ERROR effect, release_b on a coefficient
+# write with no core reset before the core takes it, release_low on a staged low half.
 [tasks]
 eco_error eco_okay eco_once eco_hang: patched proof
-release release_b: proof old
+release release_b release_low: proof old
 cover: patched
 
 [options]
@@ -28,6 +28,7 @@ eco_hang: read_verilog -sv -formal -DCHECK_HANG register_port.sv
 cover: read_verilog -sv -formal -DCHECK_ERROR -DCHECK_OKAY -DCHECK_ONCE -DCHECK_HANG register_port.sv
 release: read_verilog -sv -formal -DHOLD_HRESETN -DCHECK_ERROR register_port.sv
 release_b: read_verilog -sv -formal -DHOLD_HRESETN -DCASE_B -DCHECK_ERROR register_port.sv
+release_low: read_verilog -sv -formal -DHOLD_HRESETN -DCASE_LOW -DCHECK_ERROR register_port.sv
 hierarchy -top register_port
 proc
 flatten

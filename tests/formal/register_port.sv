@@ -6,7 +6,8 @@
 // into a global-clock flop that loads in those steps. It is read with read_verilog -formal for
 // $global_clock and the free values, and the script drives the nets of the two modules that it
 // watches. The defines CHECK_ERROR, CHECK_OKAY, CHECK_ONCE and CHECK_HANG select groups of
-// properties, and HOLD_HRESETN keeps hresetn high after the start.
+// properties, HOLD_HRESETN keeps hresetn high after the start, and CASE_LOW and CASE_B narrow the
+// tracked transfer for the cases of release 1.0.
 module register_port (
   input         hclk,
   input         core_clk,
@@ -586,6 +587,15 @@ module register_port (
     cover (late_take);
     cover (tracked_end && hresp && fir_low_write && tracked_takes != 2'd0);
   end
+
+`ifdef CASE_LOW
+  // the staged low half alone: the tracked transfer is a FIR_COEF low write
+  always @* begin
+    if (choose) begin
+      assume (ahb_write && ahb_select == SELECT_FIR_LOW);
+    end
+  end
+`endif
 
 `ifdef CASE_B
   // Case B of release 1.0 alone: the tracked transfer is the first core-side access and a FIR_COEF
