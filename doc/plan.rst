@@ -915,14 +915,61 @@ coefficient word could be written while the reset cleared the ``ack`` that annou
    * - settle after ``hresetn`` before the first request
      - ``ack_sync`` low for 7 hclk edges
 
-The design, and the proof of this rule, assume that the core clock runs while the core is in reset
-and that every hclk period holds at least one core edge (the specification's clocks give 2.25).
-The settle count after ``hresetn`` rests on that: a request that ``hresetn`` withdrew is seen low
-by the core within 3 of its edges, so within 3 hclk periods, its ``ack`` falls or is never raised
-one core edge later, and the synchronizer shows that within 3 more hclk edges, inside the 7 that the
-hclk end waits. With the core clock stopped, the hclk end could settle, raise a new request and
-take the old acknowledge for its answer. A core clock that stops while an access waits holds the
-bus until it runs again.
+The design assumes that the core clock runs while the core is in reset and that every hclk
+period holds at least one core edge (the specification's clocks give 2.25). The settle count after
+``hresetn`` rests on that. A request that ``hresetn`` withdrew can still be taken by the core for 3
+of its edges, so within 3 hclk periods, and the hclk end raises no new request until ``ack_sync``
+has been low for 7 hclk cycles. With the core clock stopped, the hclk end could settle, raise a
+new request and take the old acknowledge for its answer. A core clock that stops while an access
+waits holds the bus until it runs again.
+
+The rule is proven with SymbiYosys over ``ahb_regs`` and ``core_regs`` as the top joins them
+(``tests/formal/register_port.sby``, run by ``make proofs``). Every instant of the proof's global
+clock may hold a rising edge of hclk, of the core clock, of both or of neither, and every flop
+loads only at its own clock's edges. The one assumption is the one above, a core edge at the same
+instant as the hclk edge included. Each synchronizer's first flop may keep the old value for one
+extra edge when its input has just changed, so two synchronizers sampling one change may resolve
+apart. ``hresetn`` and the core reset are free registers on their own clocks, so resets of any
+length at any phase are covered, and both start asserted. A free AHB-Lite master drives IDLE while
+``hresetn`` is low, as the protocol requires, and one transfer chosen by the solver is tracked with
+a value that no other write uses. The proof holds with the settle count cut to 5 and fails with 4.
+
+.. list-table:: Register port proof
+   :header-rows: 1
+   :widths: 18 82
+
+   * - task
+     - what is proven
+   * - ``eco_error``
+     - after ERROR, ``ALIGN_RELEASE`` never holds the tracked value, no ``FIR_COEF`` word of the
+       access is ever committed, no command effect is left that a core reset did not follow, and
+       a low-half write leaves the staged word
+   * - ``eco_okay``
+     - after OKAY with no core reset meeting it, the access was taken exactly once, its word
+       committed once and its setting holds, and an OKAY read returns what the core read
+   * - ``eco_once``
+     - at most one take and one commit for each launch, no take of registers that no launch set,
+       and the request registers change only at a launch
+   * - ``eco_hang``
+     - every transfer ends within 34 wait states (the longest is 33, a read in the first cycle
+       after ``hresetn`` that meets two core resets)
+   * - ``cover``
+     - a core reset meets an access in each phase, an OKAY completes while ``HSTATUS.CORE_RESET``
+       is 1, the core answers ERROR in reset, and a withdrawn request is taken late
+   * - ``release``, ``release_b``, ``release_low``
+     - the same properties on the 1.0 RTL with ``hresetn`` held high after the start, which must
+       fail: case A (a write executed after the short reset that the hclk end answered with
+       ERROR), case B (a word written while the reset cleared its acknowledge) and a staged low
+       half left by a write answered with ERROR
+
+The units behind ``core_regs`` are small models. The coefficient store grants while it is asked
+but never refuses twice in a row, and it writes one edge after a grant taken outside reset. Swap
+and settle answer the same way, and a capture read ends one edge after it starts, with a free
+error. Left out are the partitions and their ``EQ_COEF`` writes, the capture buffers and
+``CAP_COUNT``, the status inputs and what the command pulses do inside the units. Only bits 4:0 of
+the data are free, and the addresses are ``ALIGN_RELEASE``, ``CMD``, a ``FIR_COEF`` word's halves,
+a capture word, ``HSTATUS``, ``ID`` and one unmapped address, with word accesses only. The bench's
+reset sweep covers the wider data on the whole design.
 
 Clock trees and port timing
 ---------------------------
