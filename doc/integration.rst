@@ -43,7 +43,25 @@ LEVEL = ``degu_chn`` (the block the chip places) and ``chn_part`` (the partition
    * - ``LEVEL.pins.txt``
      - placed pins with edge, layer and centre
 
-The block is not signed off yet; the open items stand in signoff/pending.
+Release 1.1
+-----------
+
+Release 1.1 mends the top's register port by a functional ECO on release 1.0's routed layout
+(interface, AHB-Lite port). The pins, their order, the outline, the placement of every 1.0 cell
+that the ECO keeps and the clock tree stay those of 1.0, which the ECO's sign-off checks, so
+nothing changes at the pins or in the chip floorplan. The partition and its views are unchanged.
+
+``make`` writes the ECO's views into build/handoff/degu_chn_eco/, with the same file names as
+1.0's top views in the table above. They replace build/handoff/degu_chn/, and the partition's
+views stay those of build/handoff/chn_part/. The port budgets and the clock report come from the
+ECO's database.
+
+Software sees three differences. A core-side access that ends with ERROR has had no effect, so it
+can be repeated as it is. One that ends with OKAY has taken effect unless a core reset met it,
+and reading a setting back shows whether one did. A high ``EQ_COEF`` write that meets a core
+reset may or may not store its word, whatever the response, so software writes the equalizer
+coefficients again after every core reset. The first core-side access after ``hresetn`` still
+waits for the settle count.
 
 Placing the block
 -----------------
@@ -290,7 +308,7 @@ A convenient order at power-up is ``hresetn`` first, so that software can read `
 ``core_rst_n`` and the lane resets together. Software waits until ``HSTATUS.CORE_RESET`` reads 0
 before it touches a core-side register. After every core reset it runs the bring-up below again
 from the swaps, because both active banks return to bank 0 while the coefficient SRAMs keep
-their contents. After a lane reset alone it waits for ``STATUS.LINK_UP`` and arms again.
+their contents, and it loads the equalizer coefficients again first (Release 1.1 above). After a lane reset alone it waits for ``STATUS.LINK_UP`` and arms again.
 
 Bring-up
 --------
