@@ -42,23 +42,31 @@ eco-flat-libraries:
 $(addprefix eco-checks-,$(ECO_CHECKS)): eco-checks-%: eco-sources
 	@$(MAKE) --no-print-directory checks-$* $(ECO_CHECK_VARS)
 
-# Release 1.0's stage sums (eco/release_1_0.sums, written by make eco-1v0-sums-write from the
-# build of run r25). A 1.0 stage of this build whose sum differs was not rebuilt from 1.0's inputs.
+# Release 1.0's build, as eco/release_1_0.sums records it from run r25 (written by make
+# eco-1v0-sums-write): the input sum of every stage whose inputs carry no date, and the content of
+# each level's final database, netlist and views. The final SPEF and GDS carry the date of their
+# run, so the top's final stage and the views' stages, which read them, are judged by what they
+# wrote. A differing line means that this build did not remake release 1.0 exactly.
 ECO_1V0_SUMS := eco/release_1_0.sums
 ECO_1V0_STAGES = $(foreach level,chn_part degu_chn,$(addprefix build/$(level)/,sources.sum netlist.sum synth.sum \
-  floorplan.sum place.sum cts.sum grt.sum route.sum eco.sum final.sum abstract.sum))
+  floorplan.sum place.sum cts.sum grt.sum route.sum eco.sum)) build/chn_part/final.sum
+ECO_1V0_RESULTS = $(foreach level,chn_part degu_chn,$(addprefix build/$(level)/,final.odb final.v \
+  abstract/$(level).lef abstract/$(level)_slow.lib abstract/$(level)_fast.lib abstract/$(level)_typical.lib))
 
 .PHONY: eco-1v0-sums eco-1v0-sums-write
 eco-1v0-sums:
 	@differ=0; while read sum file; do \
-	  if [ "$$(cat build/$$file 2>/dev/null)" = "$$sum" ]; then echo "same $$file"; \
+	  case $$file in *.sum) now=$$(cat build/$$file 2>/dev/null);; *) now=$$(sha256sum <build/$$file 2>/dev/null | cut -d' ' -f1);; esac; \
+	  if [ "$$now" = "$$sum" ]; then echo "same $$file"; \
 	  else echo "FAIL $$file differs from release 1.0"; differ=$$((differ+1)); fi; \
 	done < <(grep -v '^#' $(ECO_1V0_SUMS)); \
-	[ $$(grep -vc '^#' $(ECO_1V0_SUMS)) -eq $(words $(ECO_1V0_STAGES)) ] || { echo "FAIL $(ECO_1V0_SUMS) is incomplete"; differ=1; }; \
-	echo "release 1.0 stage sums: $$differ differ"; [ $$differ -eq 0 ]
+	[ $$(grep -vc '^#' $(ECO_1V0_SUMS)) -eq $(words $(ECO_1V0_STAGES) $(ECO_1V0_RESULTS)) ] \
+	  || { echo "FAIL $(ECO_1V0_SUMS) is incomplete"; differ=$$((differ+1)); }; \
+	echo "release 1.0 stages and results: $$differ differ"; [ $$differ -eq 0 ]
 
 eco-1v0-sums-write:
-	@{ echo "# Release 1.0's stage sums, written by make eco-1v0-sums-write from the build of run r25"; \
-	  for file in $(ECO_1V0_STAGES); do echo "$$(cat $$file) $${file#build/}"; done; } >$(ECO_1V0_SUMS)
+	@{ echo "# Release 1.0's stage sums and results, written by make eco-1v0-sums-write from the build of run r25"; \
+	  for file in $(ECO_1V0_STAGES); do echo "$$(cat $$file) $${file#build/}"; done; \
+	  for file in $(ECO_1V0_RESULTS); do echo "$$(sha256sum <$$file | cut -d' ' -f1) $${file#build/}"; done; } >$(ECO_1V0_SUMS)
 
 -include eco/bench.mk
