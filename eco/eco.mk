@@ -24,17 +24,18 @@ $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.sum
 # Sign-off of the ECO: the command on its own configuration, and the project's own checks on the
 # ECO's routed top with 1.0's partition, each into build/checks/eco/. make signoff runs these steps
 # beside 1.0's.
-ECO_TOP := $(ECO_BUILD)/degu_chn
-ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/degu_chn_eco.json"))["files"]))')
+ECO_CHECKS_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/degu_chn_eco.json"))["files"]))')
 ECO_CHECK_VARS = CHECKS_DIR=build/checks/eco CHECKS_TOP_DB=$(ECO_TOP)/final.odb CHECKS_PART_DB=build/chn_part/final.odb \
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef CHECKS_POWER_TOP=$(ECO_TOP)/final \
-  'CHECKS_RTL=$(ECO_RTL)'
+  'CHECKS_RTL=$(ECO_CHECKS_RTL)'
 ECO_CHECKS = xcheck slvt-degu_chn scan-degu_chn flat clocks gray power
 
 .PHONY: signoff-degu_chn_eco eco-flat-libraries eco-handoff $(addprefix eco-checks-,$(ECO_CHECKS))
 
 signoff-degu_chn_eco: eco-sources
 	signoff run signoff/degu_chn_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn_eco
+
+eco-handoff: eco-layout
 
 eco-flat-libraries:
 	@$(MAKE) --no-print-directory build/checks/eco/flat_libs.vars $(ECO_CHECK_VARS)
@@ -69,4 +70,5 @@ eco-1v0-sums-write:
 	  for file in $(ECO_1V0_STAGES); do echo "$$(cat $$file) $${file#build/}"; done; \
 	  for file in $(ECO_1V0_RESULTS); do echo "$$(sha256sum <$$file | cut -d' ' -f1) $${file#build/}"; done; } >$(ECO_1V0_SUMS)
 
--include eco/bench.mk
+include eco/layout.mk
+include eco/bench.mk
