@@ -212,6 +212,7 @@ RELEASE_CONFIGS = chn_part degu_chn degu_chn_eco
 signoff-release: $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 
 $(addprefix signoff-release-,$(RELEASE_CONFIGS)): signoff-release-%:
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$*_release >$(BUILD)/signoff/$*_release.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff/$*_release.log; exit $$status
 
