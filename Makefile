@@ -189,7 +189,7 @@ SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
 signoff: handoff eco-handoff
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
-	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) eco-flat-libraries
+	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi eco-flat-libraries
 	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
 	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log; \

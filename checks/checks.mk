@@ -79,11 +79,12 @@ checks-slvt-bad:
 
 # scan shift simulation of the stitched chains
 checks-scan:
-	$(call checks_run,scan_chn_part,1200,$(PYTHON) checks/scan_shift.py $(CHECKS_PART_DB) chn_part)
+	$(call checks_run,scan_chn_part,1200,$(PYTHON) checks/scan_shift.py $(CHECKS_PART_DB) chn_part \
+	  --work $(CHECKS_DIR)/scan_chn_part)
 
 checks-scan-degu_chn:
 	$(call checks_run,scan_degu_chn,3000,$(PYTHON) checks/scan_shift.py $(CHECKS_TOP_DB) degu_chn \
-	  --block $(CHECKS_PART_DB))
+	  --block $(CHECKS_PART_DB) --work $(CHECKS_DIR)/scan_degu_chn)
 
 checks-scan-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -8,7 +8,7 @@ CHECKS_POWER_PART ?= build/chn_part/final
 
 checks-power:
 	$(call checks_run,idle_power,1800,$(PYTHON) checks/idle_power.py $(CHECKS_POWER_TOP).v $(CHECKS_POWER_TOP).spef \
-	  $(CHECKS_POWER_PART).v $(CHECKS_POWER_PART).spef)
+	  $(CHECKS_POWER_PART).v $(CHECKS_POWER_PART).spef --work $(CHECKS_DIR)/power)
 
 # datapath clock gate held open
 checks-power-bad:

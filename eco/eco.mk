@@ -23,7 +23,7 @@ $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.sum
 
 # Sign-off of the ECO: the command on its own configuration, and the project's own checks on the
 # ECO's routed top with 1.0's partition, each into build/checks/eco/. make signoff runs these steps
-# beside 1.0's.
+# beside 1.0's, after eco-handoff has written the patched sources, so they do not remake them.
 ECO_CHECKS_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/degu_chn_eco.json"))["files"]))')
 ECO_CHECK_VARS = CHECKS_DIR=build/checks/eco CHECKS_TOP_DB=$(ECO_TOP)/final.odb CHECKS_PART_DB=build/chn_part/final.odb \
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef CHECKS_POWER_TOP=$(ECO_TOP)/final \
@@ -32,7 +32,7 @@ ECO_CHECKS = xcheck slvt-degu_chn scan-degu_chn flat clocks gray power
 
 .PHONY: signoff-degu_chn_eco eco-flat-libraries eco-handoff $(addprefix eco-checks-,$(ECO_CHECKS))
 
-signoff-degu_chn_eco: eco-sources
+signoff-degu_chn_eco:
 	signoff run signoff/degu_chn_eco.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn_eco
 
 eco-handoff: eco-layout
@@ -40,7 +40,7 @@ eco-handoff: eco-layout
 eco-flat-libraries:
 	@$(MAKE) --no-print-directory build/checks/eco/flat_libs.vars $(ECO_CHECK_VARS)
 
-$(addprefix eco-checks-,$(ECO_CHECKS)): eco-checks-%: eco-sources
+$(addprefix eco-checks-,$(ECO_CHECKS)): eco-checks-%:
 	@$(MAKE) --no-print-directory checks-$* $(ECO_CHECK_VARS)
 
 # Release 1.0's build, as eco/release_1_0.sums records it from run r25 (written by make
