@@ -267,3 +267,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 in 36 of 136 and 150 of 748 windows
      - 11,704 and 73,442 die
      - r25_release_1_0.rst
+   * - r26
+     - degu_chn ECO
+     - ECO routed, sign-off runs of the top still running
+     - -141.2 (flat, SS)
+     - -4,747.5
+     - +19.0 flat; +14.0 at align_strobe (ECO reading)
+     - 0
+     - 0 router violations
+     - 2045 nets rerouted, 9229 identical
+     - r26_release_1_1.rst

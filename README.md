@@ -111,6 +111,31 @@ r21 built commit 751577e the same way, without the ECO. What stays open is liste
 weaknesses: thin hold at FF at the top, sampled DRC windows, and the figures that rest on the
 SRAMs' typical-only views. Commits after ceda9ea add run records and documents only.
 
+## Release 1.1
+
+Release 1.1 mends a hole in the register port of release 1.0: a core-side access could end with
+ERROR and still take effect (cases A and B in the plan, Register handshake). It is a functional
+ECO on 1.0's routed top. Release 1.0's RTL, testbench and flow stay as they are, and `make`
+rebuilds 1.0's databases from them exactly (`make eco-1v0-sums` compares every date-free stage
+sum and both levels' final databases, netlists and views with r25's). The change is the patch
+`eco/register_port.patch`, which `make` applies to a copy under build/eco/, and the bench change
+`eco/bench_reset_sweep.patch`. The ECO script `eco/degu_chn_eco.tcl` copies the changed
+registers' cones from the patched top's synthesis into 1.0's routed top, and the ECO's own
+sign-off configuration is `signoff/degu_chn_eco.toml` (name `degu_chn-eco`).
+
+What changed at the ports: nothing at the pins. Software sees that an ERROR now means no effect,
+that an OKAY access met by a core reset may have been undone (read a setting back), and that
+high `EQ_COEF` writes must be repeated after every core reset (interface, Requests that meet).
+
+Status of release 1.1 ([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)): not signed off.
+Done: the rule in the interface and plan, the bench sweep (fails on 1.0 with 139 misses, passes
+on the patched RTL), the proof (`make proofs` passes, `make proofs-bad` fails on 1.0 in cases A
+and B), the ECO layout (2045 nets rerouted, 9229 identical, hold at `align_strobe` +14.0 ps by the
+ECO's own reading), and a clean rebuild of 1.0 that matches r25 exactly. Open: the ECO top's flat
+timing misses setup by 141.2 ps on the request copy registers, its idle power check timed out, and
+the sign-off verdicts of degu_chn and degu_chn-eco and their `--release` runs were not in when
+r26 was written. Both misses stand in signoff/pending.
+
 ## Building and testing
 
 The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
