@@ -22,7 +22,9 @@ THRESHOLDS = ("R", "L", "SL")
 LIBRARY_THRESHOLDS = ("RVT", "LVT", "SLVT")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 BUILD_THREADS = 4
-BUILD_TIMEOUT_S = 1200
+# A first Verilator build of the flat netlist took 1340 s of wall time for 262 s of CPU while make
+# signoff ran five other steps beside it (r26); the limit leaves room for that.
+BUILD_TIMEOUT_S = 2700
 SIMULATION_TIMEOUT_S = 900
 POWER_TIMEOUT_S = 600
 VERILATOR_FLAGS = ("--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN")

@@ -7,7 +7,7 @@ CHECKS_POWER_PART ?= build/chn_part/final
 .PHONY: checks-power checks-power-bad
 
 checks-power:
-	$(call checks_run,idle_power,1800,$(PYTHON) checks/idle_power.py $(CHECKS_POWER_TOP).v $(CHECKS_POWER_TOP).spef \
+	$(call checks_run,idle_power,3600,$(PYTHON) checks/idle_power.py $(CHECKS_POWER_TOP).v $(CHECKS_POWER_TOP).spef \
 	  $(CHECKS_POWER_PART).v $(CHECKS_POWER_PART).spef --work $(CHECKS_DIR)/power)
 
 # datapath clock gate held open
@@ -15,5 +15,5 @@ checks-power-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) tests/cases/checks_power_gate_open.py $(CHECKS_POWER_PART).v $(CHECKS_DIR)/power_gate_open.v \
 	  >$(CHECKS_DIR)/power_gate_open.log 2>&1 || { cat $(CHECKS_DIR)/power_gate_open.log; exit 1; }
-	$(call checks_bad,power_bad,1800,$(PYTHON) checks/idle_power.py $(CHECKS_POWER_TOP).v $(CHECKS_POWER_TOP).spef \
+	$(call checks_bad,power_bad,3600,$(PYTHON) checks/idle_power.py $(CHECKS_POWER_TOP).v $(CHECKS_POWER_TOP).spef \
 	  $(CHECKS_DIR)/power_gate_open.v $(CHECKS_POWER_PART).spef --work $(CHECKS_DIR)/power_gate_open,'idle power ratio')

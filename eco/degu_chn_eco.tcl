@@ -409,11 +409,65 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# hold of the new cones
-# 1.0's hold buffers stay on every endpoint whose logic changed, but a new register or a shorter
-# new cone can still miss hold. Each changed register input under 10 ps of hold at a corner takes
-# delay buffers before its pin, one at a time, while setup keeps room. The new nets have no
-# parasitics here, which the 10 ps leave room for.
+# drive of the new cones
+# Synthesis leaves the copied cones unbuffered: in a first build the request launch (92 loads,
+# 75.8 fF on one AND4x1) and the staging mask (64 loads) broke the slew and capacitance limits and
+# missed setup by 141 ps at SS in sign-off. repair_design mends them here, on estimated parasitics
+# from the cells' starting places. Every net that no new cell reads or drives is dont_touch, and so
+# is every 1.0 cell that drives one of the free nets, so that it buffers the nets of the new cells
+# and resizes new drivers only. Clock nets stay untouched too. repair_timing is left out, since it
+# may resize any cell on a path, 1.0's loads included.
+set_dont_use $::env(DONT_USE_CELLS)
+set eco_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$iterm isClocked] && [$net getSigType] eq "SIGNAL"} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+# A 1.0 cell that drives a free net is held against resizing. The loads stay free, since the
+# resizer does not buffer in front of a dont_touch load (RSZ-3006), and repair_design resizes only
+# drivers.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $eco_nets [[$iterm getNet] getName]]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+      break
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::report "ECO: [dict size $eco_nets] nets free for repair, [llength $held_cells] cells and\
+  [llength $held_nets] nets held"
+proc changed_setup {targets} {
+  set worst ""
+  foreach target $targets {
+    lassign $target name pin source
+    if {$pin eq ""} {
+      continue
+    }
+    set pin_name "[[find_inst [ord::get_db_block] $name] getName]/$pin"
+    set slack [worst_slack $pin_name max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set ::eco_worst_pin $pin_name
+    }
+  }
+  return $worst
+}
 proc worst_slack {pin min_max} {
   set worst ""
   foreach corner $::env(CORNERS) {
@@ -426,6 +480,88 @@ proc worst_slack {pin min_max} {
   }
   return $worst
 }
+estimate_parasitics -placement
+utl::report [format "ECO: worst setup into the changed registers before repair: %+.1f ps" [changed_setup $cone_targets]]
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+utl::report [format "ECO: worst setup into the changed registers after repair: %+.1f ps,\
+  %d cells added" [changed_setup $cone_targets] [expr {[llength [$block getInsts]] - $cells_before}]]
+report_checks -path_delay max -to [get_pins $::eco_worst_pin] -fields {slew cap fanout} -digits 1
+
+# Setup of the new cones: while a changed register input misses its setup margin, the slowest new
+# gate of one drive on its worst path takes the same function at twice the drive, at most 60 times.
+# New gates alone change; a path whose new gates are all strong stops the loop.
+proc stronger {master_name} {
+  if {![regexp {^(.*)x1(_ASAP7_.*)$} $master_name -> function corner]} {
+    return ""
+  }
+  set name ${function}x2$corner
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  return $name
+}
+set upsized 0
+while {$upsized < 60} {
+  set slack [changed_setup $cone_targets]
+  if {$slack >= $setup_floor / 2} {
+    break
+  }
+  set path [lindex [find_timing_paths -to [get_pins $::eco_worst_pin] -path_delay max -sort_by_slack] 0]
+  set best ""
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [dict exists $is_new $inst] && [get_property $pin direction] eq "output"
+        && [stronger [[$inst getMaster] getName]] ne "" && $previous ne ""} {
+      set delay [expr {$arrival - $previous}]
+      if {$best eq "" || $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    utl::report [format "ECO: setup %+.1f ps into %s, and no new gate of one drive on its path" $slack \
+      $::eco_worst_pin]
+    break
+  }
+  set master_name [stronger [[$best getMaster] getName]]
+  replace_cell [$best getName] $master_name
+  incr upsized
+  utl::report [format "ECO: %s to %s, setup %+.1f ps into %s" [$best getName] $master_name $slack \
+    $::eco_worst_pin]
+}
+utl::report [format "ECO: %d new gates upsized, worst setup into the changed registers %+.1f ps" $upsized \
+  [changed_setup $cone_targets]]
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+# 1.0's nets read their extracted parasitics again; the driver legalizes repair's buffers with the
+# other new cells.
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+utl::report [format "ECO: worst setup into the changed registers on 1.0's parasitics: %+.1f ps into %s" \
+  [changed_setup $cone_targets] $::eco_worst_pin]
+report_checks -path_delay max -to [get_pins $::eco_worst_pin] -fields {slew cap fanout} -digits 1
+
+# hold of the new cones
+# 1.0's hold buffers stay on every endpoint whose logic changed, but a new register or a shorter
+# new cone can still miss hold. Each changed register input under 10 ps of hold at a corner takes
+# delay buffers before its pin, one at a time, while setup keeps room. The new nets have no
+# parasitics here, which the 10 ps leave room for.
 set hold_margin 10.0
 set hold_buffers 0
 foreach target $cone_targets {

@@ -321,7 +321,7 @@ proc route_changed {block changed_name route_args} {
 }
 
 # time of each step, for the stage's last line
-set step_seconds [dict create snapshot 0 global_route 0 detailed_route 0 compare 0]
+set step_seconds [dict create snapshot 0 global_route 0 detailed_route 0 check 0 compare 0]
 proc add_time {step start} {
   dict incr ::step_seconds $step [expr {[clock seconds] - $start}]
 }
@@ -450,6 +450,84 @@ while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   route_changed $block changed $route_args
   incr iterations
 }
+
+# While it routes, the router sees the held nets as special wires and checks no corner spacing
+# against them: a first build of the top ECO left 11 Corner Spacing markers between rerouted nets
+# and held ones, which the router's own checker finds on the released layout. That checker reads
+# the whole layout once routing ends. A held net in a marker with a changed net gets new guides
+# from an incremental global route, loses its wire and is routed again with the changed nets.
+# Markers on one net alone, or on held nets alone, are listed: the router's own count had none,
+# and the checker gives them or not as its grid falls (sign-off passed such markers in 1.0).
+proc check_routed {block report} {
+  set die [$block getDieArea]
+  set start [clock seconds]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
+    -marker_name [file rootname [file tail $report]]
+  add_time check $start
+  set markers {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set rule $type
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+      lappend markers [list $rule [lsort -unique $names]]
+    }
+  }
+  close $in
+  return $markers
+}
+for {set round 1} {1} {incr round} {
+  set markers [check_routed $block $::env(REPORTS_DIR)/5_4_eco_check_$round.rpt]
+  set again {}
+  foreach marker $markers {
+    lassign $marker rule names
+    set touched [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]
+    set held [lmap name $names {expr {[dict exists $changed $name] ? [continue] : $name}}]
+    if {$touched eq "" || $held eq ""} {
+      utl::report "ECO: checker round $round, listed: $rule on [join $names { }]"
+      continue
+    }
+    utl::report "ECO: checker round $round: $rule between changed [join $touched { }] and held [join $held { }]"
+    foreach name $held {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        error "ECO: checker marker $rule names $name, which is no signal net"
+      }
+      dict set again [$net getName] $net
+    }
+  }
+  utl::report "ECO: checker round $round: [llength $markers] markers, [dict size $again] held nets in them"
+  if {[dict size $again] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "ECO: the checker still finds markers between changed and held nets after three rounds"
+  }
+  set start [clock seconds]
+  global_route -start_incremental
+  dict for {name net} $again {
+    dict set changed $name drc
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    utl::report "ECO: $name is in a checker marker, routed again"
+  }
+  global_route -end_incremental
+  add_time global_route $start
+  route_changed $block changed $route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
@@ -524,5 +602,5 @@ utl::report "ECO: [dict size $changed] nets changed, $same identical, none other
   compared in [dict get $step_seconds compare] s"
 utl::report "ECO: seconds in snapshot [dict get $step_seconds snapshot], global route\
   [dict get $step_seconds global_route], detailed route [dict get $step_seconds detailed_route],\
-  compare [dict get $step_seconds compare]"
+  check [dict get $step_seconds check], compare [dict get $step_seconds compare]"
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
