@@ -488,9 +488,14 @@ utl::report [format "ECO: worst setup into the changed registers after repair: %
   %d cells added" [changed_setup $cone_targets] [expr {[llength [$block getInsts]] - $cells_before}]]
 report_checks -path_delay max -to [get_pins $::eco_worst_pin] -fields {slew cap fanout} -digits 1
 
-# Setup of the new cones: while a changed register input misses its setup margin, the slowest new
-# gate of one drive on its worst path takes the same function at twice the drive, at most 60 times.
-# New gates alone change; a path whose new gates are all strong stops the loop.
+# Setup of the new cones: while a changed register input misses its setup margin, the slowest
+# stage that the ECO may change on its worst path is made faster, at most 60 times. A new gate of
+# one drive takes the same function at twice the drive. A 1.0 gate whose output now also drives new
+# cells, and whose next stage on the path is a new cell, keeps its cell and its 1.0 loads: a copy
+# of it (twice the drive where the kit has one) reads the same inputs and takes over the new loads.
+# A second build missed setup by 15.5 ps in sign-off at a capture clock gate's enable, through two
+# 1.0 gates of one drive (INVx1, NAND2x1) that the new cones had loaded further. A path whose
+# stages are all strong or 1.0's own stops the loop.
 proc stronger {master_name} {
   if {![regexp {^(.*)x1(_ASAP7_.*)$} $master_name -> function corner]} {
     return ""
@@ -506,48 +511,128 @@ proc stronger {master_name} {
   }
   return $name
 }
+# a 1.0 cell: one that the routed database held before the edits
+proc is_start_cell {inst} {
+  return [dict exists $::route_cells [$inst getName]]
+}
+# the output of a 1.0 gate that may be split, or NULL: a gate of the logic, off the clock tree, whose
+# output drives new cells
+proc split_output {inst} {
+  if {![is_start_cell $inst] || [[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+    return NULL
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    return NULL
+  }
+  set output [lindex $outputs 0]
+  if {[[$output getNet] getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isClocked]} {
+      return NULL
+    }
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![is_start_cell [$load getInst]]} {
+      return $output
+    }
+  }
+  return NULL
+}
 set upsized 0
-while {$upsized < 60} {
+set splits 0
+while {$upsized + $splits < 60} {
   set slack [changed_setup $cone_targets]
   if {$slack >= $setup_floor / 2} {
     break
   }
   set path [lindex [find_timing_paths -to [get_pins $::eco_worst_pin] -path_delay max -sort_by_slack] 0]
-  set best ""
-  set previous ""
+  set stages {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [dict exists $is_new $inst] && [get_property $pin direction] eq "output"
-        && [stronger [[$inst getMaster] getName]] ne "" && $previous ne ""} {
-      set delay [expr {$arrival - $previous}]
-      if {$best eq "" || $delay > $best_delay} {
-        set best $inst
-        set best_delay $delay
-      }
+    lappend stages [list [$block findInst [get_full_name [get_cells -of_objects $pin]]] \
+      [get_property $pin direction] [get_property $point arrival]]
+  }
+  set best ""
+  for {set i 1} {$i < [llength $stages]} {incr i} {
+    lassign [lindex $stages $i] inst direction arrival
+    if {$inst eq "NULL" || $direction ne "output"} {
+      continue
     }
-    set previous $arrival
+    set delay [expr {$arrival - [lindex $stages $i-1 2]}]
+    if {$best ne "" && $delay <= $best_delay} {
+      continue
+    }
+    if {[dict exists $is_new $inst] && [stronger [[$inst getMaster] getName]] ne ""} {
+      set best $inst
+      set best_kind upsize
+      set best_delay $delay
+    } elseif {[split_output $inst] ne "NULL" && $i + 1 < [llength $stages]
+              && [lindex $stages $i+1 0] ne "NULL" && ![is_start_cell [lindex $stages $i+1 0]]} {
+      set best $inst
+      set best_kind split
+      set best_delay $delay
+    }
   }
   if {$best eq ""} {
-    utl::report [format "ECO: setup %+.1f ps into %s, and no new gate of one drive on its path" $slack \
-      $::eco_worst_pin]
+    utl::report [format "ECO: setup %+.1f ps into %s, and no new gate of one drive or loaded 1.0 gate\
+      on its path" $slack $::eco_worst_pin]
     break
   }
   set master_name [stronger [[$best getMaster] getName]]
-  replace_cell [$best getName] $master_name
-  incr upsized
-  utl::report [format "ECO: %s to %s, setup %+.1f ps into %s" [$best getName] $master_name $slack \
-    $::eco_worst_pin]
+  if {$best_kind eq "upsize"} {
+    replace_cell [$best getName] $master_name
+    incr upsized
+    utl::report [format "ECO: %s to %s, setup %+.1f ps into %s" [$best getName] $master_name $slack \
+      $::eco_worst_pin]
+    continue
+  }
+  if {$master_name eq ""} {
+    set master_name [[$best getMaster] getName]
+  }
+  incr splits
+  set output [split_output $best]
+  set copy [odb::dbInst_create $block [$db findMaster $master_name] eco_split_$splits]
+  # The copy's inputs join nets that may be held for repair_design; the database connects no pin
+  # to a dont_touch net (ODB-0373), so they are freed here, as every held net is below.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set old_net [$output getNet]
+  set copy_net [odb::dbNet_create $block eco_split_net_$splits]
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  set moved 0
+  foreach load [$old_net getITerms] {
+    if {[$load isInputSignal] && ![is_start_cell [$load getInst]]} {
+      $load disconnect
+      $load connect $copy_net
+      incr moved
+    }
+  }
+  $copy setOrient [$best getOrient]
+  $copy setLocation {*}[$best getLocation]
+  $copy setPlacementStatus PLACED
+  dict set is_new $copy 1
+  estimate_parasitics -placement
+  utl::report [format "ECO: eco_split_%d, a %s copy of 1.0 gate %s, takes its %d new loads, setup %+.1f ps\
+    into %s" $splits $master_name [$best getName] $moved $slack $::eco_worst_pin]
 }
-utl::report [format "ECO: %d new gates upsized, worst setup into the changed registers %+.1f ps" $upsized \
-  [changed_setup $cone_targets]]
+utl::report [format "ECO: %d new gates upsized, %d 1.0 gates split, worst setup into the changed registers\
+  %+.1f ps" $upsized $splits [changed_setup $cone_targets]]
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+# The split copies were made in the database; after them the hold loop's first buffer stopped on
+# an inconsistent parasitics state (EST-0104) until every net was estimated again before the SPEF.
+estimate_parasitics -placement
 # 1.0's nets read their extracted parasitics again; the driver legalizes repair's buffers with the
 # other new cells.
 foreach corner $corners {

@@ -453,27 +453,44 @@ while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 
 # While it routes, the router sees the held nets as special wires and checks no corner spacing
 # against them: a first build of the top ECO left 11 Corner Spacing markers between rerouted nets
-# and held ones, which the router's own checker finds on the released layout. That checker reads
-# the whole layout once routing ends. A held net in a marker with a changed net gets new guides
-# from an incremental global route, loses its wire and is routed again with the changed nets.
-# Markers on one net alone, or on held nets alone, are listed: the router's own count had none,
-# and the checker gives them or not as its grid falls (sign-off passed such markers in 1.0).
-proc check_routed {block report} {
-  set die [$block getDieArea]
-  set start [clock seconds]
-  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
-    -marker_name [file rootname [file tail $report]]
-  add_time check $start
+# and held ones, which the router's checker finds on the released layout. The checker run in the
+# routing session itself missed them (a second build's check there gave 73 markers, none with a
+# held net, where sign-off then found 12 between changed and held nets), while the same checker
+# on a fresh read of the written database shows them. So the routed block is written and checked
+# by eco/check_routing.tcl in sessions of their own, one for each GCell grid of ECO_CHECK_GRIDS
+# side by side, since the checker gives some markers or not as its grid falls.
+# A held net in a marker with a changed net gets new guides from an incremental global route,
+# loses its wire and is routed again with the changed nets of those markers. Markers on one net
+# alone, or on held nets alone, are listed: the router's own count had none, and sign-off passed
+# such markers in 1.0. After ECO_CHECK_ROUNDS checks, markers that remain are listed as warnings
+# and left to sign-off.
+# The checker prints a net's name with or without the escapes that the database keeps before
+# brackets.
+proc db_net_name {block name} {
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set net [$block findNet $form]
+    if {$net ne "NULL"} {
+      return [$net getName]
+    }
+  }
+  error "ECO: the checker names a net $name that the database does not hold"
+}
+
+proc read_markers {block report} {
   set markers {}
+  set rule ""
   set in [open $report]
   while {[gets $in line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set rule $type
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      if {$rule eq ""} {
+        error "ECO: $report gives sources before a violation type"
+      }
       set names {}
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend names $name
+          lappend names [db_net_name $block $name]
         }
       }
       lappend markers [list $rule [lsort -unique $names]]
@@ -482,9 +499,50 @@ proc check_routed {block report} {
   close $in
   return $markers
 }
+
+proc check_routed {block round} {
+  set start [clock seconds]
+  set database $::env(RESULTS_DIR)/5_4_eco_check.odb
+  write_db $database
+  set die [$block getDieArea]
+  set box "[$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  set commands {}
+  set runs {}
+  foreach grid $::env(ECO_CHECK_GRIDS) {
+    set report $::env(REPORTS_DIR)/5_4_eco_check_${round}_$grid.rpt
+    set log $::env(LOG_DIR)/5_4_eco_check_${round}_$grid.log
+    file delete $report $log
+    lappend commands "CHECK_DB='$database' CHECK_GRID=$grid CHECK_BOX='$box' CHECK_REPORT='$report'\
+      openroad -no_splash -exit -threads $::env(NUM_CORES) '$::env(ECO_CHECK_SCRIPT)' >'$log' 2>&1 &"
+    lappend runs $grid $report $log
+  }
+  if {[catch {exec bash -c "[join $commands \n]\nstatus=0; for job in \$(jobs -p); do wait \$job || status=1; done; exit \$status"} message]} {
+    error "ECO: a checker session failed ($message), see $::env(LOG_DIR)/5_4_eco_check_${round}_*.log"
+  }
+  set markers {}
+  foreach {grid report log} $runs {
+    set text [read [set in [open $log]]][close $in]
+    if {![string match "*ECO CHECK FINISHED*" $text]} {
+      error "ECO: the checker on a $grid um grid did not finish, see $log"
+    }
+    set found {}
+    if {[file exists $report]} {
+      set found [read_markers $block $report]
+    }
+    utl::report "ECO: checker round $round, $grid um grid: [llength $found] markers"
+    lappend markers {*}$found
+  }
+  add_time check $start
+  file delete $database
+  return [lsort -unique $markers]
+}
+
+set check_rounds $::env(ECO_CHECK_ROUNDS)
 for {set round 1} {1} {incr round} {
-  set markers [check_routed $block $::env(REPORTS_DIR)/5_4_eco_check_$round.rpt]
+  set markers [check_routed $block $round]
   set again {}
+  set touched_all {}
+  set pairs {}
   foreach marker $markers {
     lassign $marker rule names
     set touched [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]
@@ -493,40 +551,62 @@ for {set round 1} {1} {incr round} {
       utl::report "ECO: checker round $round, listed: $rule on [join $names { }]"
       continue
     }
-    utl::report "ECO: checker round $round: $rule between changed [join $touched { }] and held [join $held { }]"
+    lappend pairs "$rule between changed [join $touched { }] and held [join $held { }]"
+    lappend touched_all {*}$touched
     foreach name $held {
       set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      if {[$net getSigType] in {POWER GROUND}} {
         error "ECO: checker marker $rule names $name, which is no signal net"
+      }
+      # A clock net stays as the tree's route drew it; the changed net beside it moves.
+      if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
+        utl::report "ECO: checker round $round: clock net $name in a marker stays held"
+        continue
       }
       dict set again [$net getName] $net
     }
   }
-  utl::report "ECO: checker round $round: [llength $markers] markers, [dict size $again] held nets in them"
-  if {[dict size $again] == 0} {
+  set touched_all [lsort -unique $touched_all]
+  utl::report "ECO: checker round $round: [llength $markers] markers, [llength $pairs] between\
+    changed and held nets, [dict size $again] held nets in them"
+  if {[llength $pairs] == 0} {
     break
   }
-  if {$round == 3} {
-    error "ECO: the checker still finds markers between changed and held nets after three rounds"
+  if {$round == $check_rounds} {
+    foreach pair $pairs {
+      utl::warn FLW 1 "ECO: left after $round checks: $pair"
+    }
+    break
   }
-  set start [clock seconds]
-  global_route -start_incremental
+  foreach pair $pairs {
+    utl::report "ECO: checker round $round: $pair"
+  }
+  # Only the nets of the markers are routed in a round, with every other net held, those that
+  # this stage routed before included: a round over the whole changed set took as long as the
+  # first route and drew new markers elsewhere. The held nets keep the guides of their own route,
+  # which reach all their pins: new guides from an incremental global route after detailed
+  # routing missed pins of five of them (DRT-0215, DRT-0218) in a first try.
+  set round_nets {}
   dict for {name net} $again {
-    dict set changed $name drc
+    dict set round_nets $name drc
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
     utl::report "ECO: $name is in a checker marker, routed again"
   }
-  global_route -end_incremental
-  add_time global_route $start
-  route_changed $block changed $route_args
+  foreach name $touched_all {
+    set net [$block findNet $name]
+    dict set round_nets $name [dict get $changed $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_changed $block round_nets $route_args
+  dict for {name reason} $round_nets {
+    if {![dict exists $changed $name]} {
+      dict set changed $name $reason
+    }
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {

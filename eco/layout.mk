@@ -40,16 +40,23 @@ $(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(FLOW_TOP)/synth.v $(FLOW_TOP)/final.v
 # eco/eco_route.tcl, the stage's driver with the held nets over new cells routed again.
 ECO_SCRIPT_TOP ?= eco/degu_chn_eco.tcl
 ECO_FIRST_ITERATIONS = 64
+# the router's checker after routing: a fresh session for each GCell grid (um). One check: a round
+# that routed the nets of its markers again, in the stage's own session after its first detailed
+# route, stopped twice on DRT-0218 (pins of five held nets not covered by their guides, whether
+# these were their own or new from an incremental global route), so the markers are listed.
+ECO_CHECK_GRIDS = 17 21.3
+ECO_CHECK_ROUNDS = 1
 
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/cones.tcl $(FLOW_TOP)/final.odb $(FLOW_TOP)/final.sdc $(FLOW_TOP)/final.spef \
-    $(ECO_SCRIPT_TOP) eco/eco_route.tcl
+    $(ECO_SCRIPT_TOP) eco/eco_route.tcl eco/check_routing.tcl
 	rm -rf $(ECO_TOP)/eco && mkdir -p $(ECO_TOP)/eco $(ECO_TOP_RESULTS)
 	rm -f $(ECO_TOP_RESULTS)/5_4_eco.odb
 	cp $(FLOW_TOP)/final.odb $(ECO_TOP_RESULTS)/5_route.odb
 	cp $(FLOW_TOP)/final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(call flow_timed,degu_chn_eco eco,$(ECO_ORFS) run RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SCRIPT=$(ECO_SCRIPT_TOP) ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco ECO_CONES=$(ECO_TOP)/cones.tcl \
-	  ECO_SPEF=$(FLOW_TOP)/final.spef)
+	  ECO_SPEF=$(FLOW_TOP)/final.spef ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl \
+	  'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)' ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS))
 	cp $(ECO_TOP_RESULTS)/5_4_eco.odb $@
 
 # final stage, as 1.0's top: fill, report, netlist, parasitics and GDS

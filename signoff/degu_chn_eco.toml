@@ -127,8 +127,9 @@ except = [
 
 # The patch changes the next state of 222 register and clock gate inputs: the request and command
 # registers with their staged halves and read data, the handshake flags, and the 14 new bits. The
-# ECO copies about three gates an endpoint and a delay buffer where hold needs one, four cells at
-# most, and the old cones it removes are no larger.
+# ECO copies about three gates an endpoint, with a delay buffer where hold needs one and a drive
+# buffer or a copy of a loaded 1.0 gate where slew or setup needs one, four cells at most, and the
+# old cones it removes are no larger.
 [[goal]]
 figure = "cells_added"
 max = 900
