@@ -486,6 +486,49 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 utl::report [format "ECO: worst setup into the changed registers after repair: %+.1f ps,\
   %d cells added" [changed_setup $cone_targets] [expr {[llength [$block getInsts]] - $cells_before}]]
+# A 1.0 register or gate whose output now also reaches new cells drives a longer net than the
+# placement estimate shows: in build w28, nine pins on such nets (SDFHx1 outputs of the read data
+# registers to new NAND2 gates) had 0.32 to 0.354 ns of slew at SS in sign-off against a 0.32 ns
+# limit, where the estimate had kept them inside repair_design's 20 % margin. repair_design cannot
+# buffer them while the 1.0 cells on them stay dont_touch (RSZ-3006), so where the estimated slew
+# at a new load passes ECO_OLD_DRIVER_SLEW ps, the new loads take a buffer of their own and the
+# 1.0 loads stay on the driver.
+set slew_buffers 0
+foreach name [lsort [dict keys $eco_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && ![dict exists $::route_cells [$inst getName]]} {
+      lappend new_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$driver eq "" || ![dict exists $::route_cells [$driver getName]] || $new_loads eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach pin $new_loads {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $::env(ECO_OLD_DRIVER_SLEW)} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_OLD_DRIVER_BUFFER) -load_pins [get_pins $new_loads] \
+    -buffer_name eco_slew_[incr slew_buffers]
+  utl::report [format "ECO: eco_slew_%d before the %d new loads of %s from 1.0 cell %s, slew %.1f ps" \
+    $slew_buffers [llength $new_loads] $name [$driver getName] $worst]
+}
+utl::report [format "ECO: %d buffers for new loads of 1.0 drivers, worst setup into the changed registers\
+  %+.1f ps" $slew_buffers [changed_setup $cone_targets]]
 report_checks -path_delay max -to [get_pins $::eco_worst_pin] -fields {slew cap fanout} -digits 1
 
 # Setup of the new cones: while a changed register input misses its setup margin, the slowest

@@ -40,28 +40,43 @@ $(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(FLOW_TOP)/synth.v $(FLOW_TOP)/final.v
 # eco/eco_route.tcl, the stage's driver with the held nets over new cells routed again.
 ECO_SCRIPT_TOP ?= eco/degu_chn_eco.tcl
 ECO_FIRST_ITERATIONS = 64
-# the router's checker after routing: a fresh session for each GCell grid (um). One check: a round
-# that routed the nets of its markers again, in the stage's own session after its first detailed
-# route, stopped twice on DRT-0218 (pins of five held nets not covered by their guides, whether
-# these were their own or new from an incremental global route), so the markers are listed.
+# New loads of a 1.0 driver take a buffer where their estimated slew passes 220 ps: in build w28
+# the estimate read 245 ps at pins where sign-off read 338 to 354 ps (a ratio up to 1.45), and
+# 320 ps / 1.45 = 220 ps. A first try at 160 ps buffered 114 nets, more than the goal on added
+# cells leaves room for.
+ECO_OLD_DRIVER_SLEW = 220
+ECO_OLD_DRIVER_BUFFER = BUFx2_ASAP7_75t_R
+# the router's checker after routing: a fresh session for each GCell grid (um)
 ECO_CHECK_GRIDS = 17 21.3
-ECO_CHECK_ROUNDS = 1
 
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/cones.tcl $(FLOW_TOP)/final.odb $(FLOW_TOP)/final.sdc $(FLOW_TOP)/final.spef \
-    $(ECO_SCRIPT_TOP) eco/eco_route.tcl eco/check_routing.tcl
+    $(ECO_SCRIPT_TOP) eco/eco_route.tcl eco/eco_procs.tcl eco/check_routing.tcl
 	rm -rf $(ECO_TOP)/eco && mkdir -p $(ECO_TOP)/eco $(ECO_TOP_RESULTS)
 	rm -f $(ECO_TOP_RESULTS)/5_4_eco.odb
 	cp $(FLOW_TOP)/final.odb $(ECO_TOP_RESULTS)/5_route.odb
 	cp $(FLOW_TOP)/final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(call flow_timed,degu_chn_eco eco,$(ECO_ORFS) run RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SCRIPT=$(ECO_SCRIPT_TOP) ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco ECO_CONES=$(ECO_TOP)/cones.tcl \
+	  ECO_OLD_DRIVER_SLEW=$(ECO_OLD_DRIVER_SLEW) ECO_OLD_DRIVER_BUFFER=$(ECO_OLD_DRIVER_BUFFER) \
 	  ECO_SPEF=$(FLOW_TOP)/final.spef ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl \
-	  'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)' ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS))
+	  'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)')
 	cp $(ECO_TOP_RESULTS)/5_4_eco.odb $@
 
-# final stage, as 1.0's top: fill, report, netlist, parasitics and GDS
-$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.odb $(FLOW_PART)/final.gds
+# The nets of the checker's markers between changed and held nets, routed again by
+# eco/eco_reroute.tcl in a session of its own
+$(ECO_TOP)/reroute.odb: $(ECO_TOP)/eco.odb $(FLOW_TOP)/final.sdc eco/eco_reroute.tcl eco/eco_procs.tcl \
+    eco/check_routing.tcl
+	rm -f $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb
 	cp $(ECO_TOP)/eco.odb $(ECO_TOP_RESULTS)/5_route.odb
+	cp $(FLOW_TOP)/final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	$(call flow_timed,degu_chn_eco reroute,$(ECO_ORFS) run RUN_SCRIPT=eco/eco_reroute.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_reroute ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco \
+	  ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl 'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)')
+	cp $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb $@
+
+# final stage, as 1.0's top: fill, report, netlist, parasitics and GDS
+$(ECO_TOP)/final.odb: $(ECO_TOP)/reroute.odb $(FLOW_PART)/final.gds
+	cp $(ECO_TOP)/reroute.odb $(ECO_TOP_RESULTS)/5_route.odb
 	cp $(FLOW_TOP)/final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(call flow_timed,degu_chn_eco final,$(ECO_ORFS) clean_finish >/dev/null && $(ECO_ORFS) do-finish && \
 	  $(ECO_ORFS) do-gds)
