@@ -277,3 +277,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations
      - 2045 nets rerouted, 9229 identical
      - r26_release_1_1.rst
+   * - r27
+     - degu_chn ECO
+     - w30: sign-off 29 passed, electrical failed (4 slew pins)
+     - +17.3 (sign-off, SS)
+     - 0
+     - +3.9 sign-off; +4.0 flat FF
+     - 0
+     - 0 router violations
+     - 2144 nets rerouted, cells added 837
+     - r27_release_1_1_eco2.rst

@@ -127,14 +127,16 @@ What changed at the ports: nothing at the pins. Software sees that an ERROR now 
 that an OKAY access met by a core reset may have been undone (read a setting back), and that
 high `EQ_COEF` writes must be repeated after every core reset (interface, Requests that meet).
 
-Status of release 1.1 ([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)): not signed off.
-Done: the rule in the interface and plan, the bench sweep (fails on 1.0 with 139 misses, passes
-on the patched RTL), the proof (`make proofs` passes, `make proofs-bad` fails on 1.0 in cases A
-and B), the ECO layout (2045 nets rerouted, 9229 identical, hold at `align_strobe` +14.0 ps by the
-ECO's own reading), and a clean rebuild of 1.0 that matches r25 exactly. Open: the ECO top's flat
-timing misses setup by 141.2 ps on the request copy registers, its idle power check timed out, and
-the sign-off verdicts of degu_chn and degu_chn-eco and their `--release` runs were not in when
-r26 was written. Both misses stand in signoff/pending.
+Status of release 1.1 ([runs/r27_release_1_1_eco2.rst](runs/r27_release_1_1_eco2.rst), after
+[runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)): not signed off. Done: the rule in the
+interface and plan, the bench sweep (fails on 1.0 with 139 misses, passes on the patched RTL), the
+proof, a clean rebuild of 1.0 that matches r25 exactly with `signoff run --release` passing on
+chn_part (29) and degu_chn (30) on it (r27), and the ECO layout with its drive repair, split 1.0
+gates, checker in fresh sessions and a reroute stage (`eco/eco_reroute.tcl`). On ECO build w28 the
+sign-off failed only routing (13 marker pairs, since fixed by the reroute stage: routing passes on
+w29) and electrical (9 slew pins); every own check passed, slack and flat timing included. Open:
+4 slew pins over 0.32 ns at SS on build w30 (signoff/pending), and the full and `--release` runs
+of degu_chn-eco on a build without them.
 
 ## Building and testing
 
