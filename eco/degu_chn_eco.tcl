@@ -492,8 +492,23 @@ utl::report [format "ECO: worst setup into the changed registers after repair: %
 # limit, where the estimate had kept them inside repair_design's 20 % margin. repair_design cannot
 # buffer them while the 1.0 cells on them stay dont_touch (RSZ-3006), so where the estimated slew
 # at a new load passes ECO_OLD_DRIVER_SLEW ps, the new loads take a buffer of their own and the
-# 1.0 loads stay on the driver.
+# 1.0 loads stay on the driver. insert_buffer places the buffer among its loads, which left the long
+# wire on the 1.0 driver: build w30 read 0.336 to 0.354 ns at SS on four such nets (the buffer's
+# input among them). Each buffer therefore stands on its driver's place, from where the legalizer
+# moves it to the nearest free site, and drives the long wire itself; where the estimate then still
+# shows more than ECO_OLD_DRIVER_SLEW ps at a new load, it takes ECO_OLD_DRIVER_STRONG.
+proc worst_load_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 set slew_buffers 0
+set slew_strong 0
 foreach name [lsort [dict keys $eco_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -506,29 +521,51 @@ foreach name [lsort [dict keys $eco_nets]] {
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } elseif {[$iterm isInputSignal] && ![dict exists $::route_cells [$inst getName]]} {
+      if {$new_loads eq ""} {
+        set first_load $iterm
+      }
       lappend new_loads "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   if {$driver eq "" || ![dict exists $::route_cells [$driver getName]] || $new_loads eq ""} {
     continue
   }
-  set worst 0.0
-  foreach pin $new_loads {
-    set slew [get_property [get_pins $pin] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
+  set worst [worst_load_slew $new_loads]
   if {$worst <= $::env(ECO_OLD_DRIVER_SLEW)} {
     continue
   }
   insert_buffer -buffer_cell $::env(ECO_OLD_DRIVER_BUFFER) -load_pins [get_pins $new_loads] \
     -buffer_name eco_slew_[incr slew_buffers]
-  utl::report [format "ECO: eco_slew_%d before the %d new loads of %s from 1.0 cell %s, slew %.1f ps" \
-    $slew_buffers [llength $new_loads] $name [$driver getName] $worst]
+  # the buffer is the driver of the first new load's net now
+  set buffer_net [$first_load getNet]
+  set buffer ""
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $::env(ECO_OLD_DRIVER_BUFFER)} {
+    error "ECO: no new buffer drives [lindex $new_loads 0] after insert_buffer on $name"
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set is_new $buffer 1
+  estimate_parasitics -placement
+  set after [worst_load_slew $new_loads]
+  set master_name $::env(ECO_OLD_DRIVER_BUFFER)
+  if {$after > $::env(ECO_OLD_DRIVER_SLEW)} {
+    set master_name $::env(ECO_OLD_DRIVER_STRONG)
+    replace_cell [$buffer getName] $master_name
+    incr slew_strong
+    estimate_parasitics -placement
+    set after [worst_load_slew $new_loads]
+  }
+  utl::report [format "ECO: %s (%s) beside 1.0 cell %s before the %d new loads of %s, slew %.1f ps at\
+    the loads' places, %.1f ps beside the driver" [$buffer getName] $master_name [$driver getName] \
+    [llength $new_loads] $name $worst $after]
 }
-utl::report [format "ECO: %d buffers for new loads of 1.0 drivers, worst setup into the changed registers\
-  %+.1f ps" $slew_buffers [changed_setup $cone_targets]]
+utl::report [format "ECO: %d buffers for new loads of 1.0 drivers (%d of them %s), worst setup into the\
+  changed registers %+.1f ps" $slew_buffers $slew_strong $::env(ECO_OLD_DRIVER_STRONG) [changed_setup $cone_targets]]
 report_checks -path_delay max -to [get_pins $::eco_worst_pin] -fields {slew cap fanout} -digits 1
 
 # Setup of the new cones: while a changed register input misses its setup margin, the slowest

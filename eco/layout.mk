@@ -46,6 +46,8 @@ ECO_FIRST_ITERATIONS = 64
 # cells leaves room for.
 ECO_OLD_DRIVER_SLEW = 220
 ECO_OLD_DRIVER_BUFFER = BUFx2_ASAP7_75t_R
+# a buffer beside its driver whose far loads still estimate over ECO_OLD_DRIVER_SLEW
+ECO_OLD_DRIVER_STRONG = BUFx4_ASAP7_75t_R
 # the router's checker after routing: a fresh session for each GCell grid (um)
 ECO_CHECK_GRIDS = 17 21.3
 
@@ -58,6 +60,7 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/cones.tcl $(FLOW_TOP)/final.odb $(FLOW_TOP)/final
 	$(call flow_timed,degu_chn_eco eco,$(ECO_ORFS) run RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SCRIPT=$(ECO_SCRIPT_TOP) ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco ECO_CONES=$(ECO_TOP)/cones.tcl \
 	  ECO_OLD_DRIVER_SLEW=$(ECO_OLD_DRIVER_SLEW) ECO_OLD_DRIVER_BUFFER=$(ECO_OLD_DRIVER_BUFFER) \
+	  ECO_OLD_DRIVER_STRONG=$(ECO_OLD_DRIVER_STRONG) \
 	  ECO_SPEF=$(FLOW_TOP)/final.spef ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl \
 	  'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)')
 	cp $(ECO_TOP_RESULTS)/5_4_eco.odb $@
