@@ -7,12 +7,23 @@
 # held, as in the ECO stage; the guides of a held net are those of its own route. In the ECO
 # stage's session a second detailed route of these nets stopped on DRT-0218, while this session's
 # router starts from the database. Every other net must keep its routing, which is compared as in
-# the ECO stage, and the checker then reads the written database again in fresh sessions; markers
-# between changed and held nets that remain are listed as warnings and left to sign-off.
+# the ECO stage, and the checker then reads the written database again in fresh sessions.
+#
+# The stage runs in rounds, ECO_REROUTE_ROUND 1, 2, ..., each in a session of its own on the
+# database of the round before: in build w31, the first round's 22 nets came out clean, but two of
+# them then met held nets (3 markers). Round N > 1 reads changed_nets_reroute(N-1).txt and
+# marker_nets_reroute(N-1).txt, and each round writes its own pair, with its report in
+# reroute_nets_N.txt; the make rule stops when a round leaves no marker between changed and held
+# nets, or after its last round, whose markers are listed as warnings and left to sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
+set round_no $::env(ECO_REROUTE_ROUND)
+if {![string is integer -strict $round_no] || $round_no < 1} {
+  error "ECO reroute: ECO_REROUTE_ROUND is no round number: $round_no"
+}
+set suffix [expr {$round_no == 1 ? "" : "_reroute[expr {$round_no - 1}]"}]
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 
 proc read_lines {file_name} {
@@ -23,15 +34,15 @@ proc read_lines {file_name} {
 }
 
 set changed {}
-foreach line [read_lines $eco_dir/changed_nets.txt] {
+foreach line [read_lines $eco_dir/changed_nets$suffix.txt] {
   dict set changed {*}$line
 }
-set marker_nets [read_lines $eco_dir/marker_nets.txt]
+set marker_nets [read_lines $eco_dir/marker_nets$suffix.txt]
 if {[dict size $changed] == 0} {
-  error "ECO reroute: $eco_dir/changed_nets.txt names no net"
+  error "ECO reroute: $eco_dir/changed_nets$suffix.txt names no net"
 }
-utl::report "ECO reroute: [dict size $changed] nets in the ECO's changed set, [llength $marker_nets] in\
-  its checker's markers"
+utl::report "ECO reroute: round $round_no, [dict size $changed] nets in the ECO's changed set,\
+  [llength $marker_nets] in the checker's markers"
 
 set start [clock seconds]
 set before [snapshot $block]
@@ -50,9 +61,10 @@ foreach name $marker_nets {
 }
 if {[dict size $round] > 0} {
   set_thread_count $::env(NUM_CORES)
-  route_changed $block round [list -output_drc $::env(REPORTS_DIR)/5_5_eco_reroute_drc.rpt -verbose 1]
+  route_changed $block round [list -output_drc $::env(REPORTS_DIR)/5_5_eco_reroute_${round_no}_drc.rpt \
+    -verbose 1]
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_reroute_antennas.log]} {
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_reroute_${round_no}_antennas.log]} {
   error "ECO reroute: antenna violations on the rerouted nets"
 }
 if {![design_is_routed]} {
@@ -82,8 +94,9 @@ dict for {name record} $after {
 if {[dict size $after] != [dict size $before]} {
   lappend outside "([dict size $before] nets before, [dict size $after] after)"
 }
-set out [open $eco_dir/reroute_nets.txt w]
-puts $out "ECO reroute $::env(DESIGN_NAME): [llength $marker_nets] nets of the checker's markers routed again"
+set out [open $eco_dir/reroute_nets_$round_no.txt w]
+puts $out "ECO reroute $::env(DESIGN_NAME), round $round_no: [llength $marker_nets] nets of the checker's\
+  markers routed again"
 puts $out "nets outside them whose pins or routing changed: [llength $outside]"
 puts $out ""
 puts $out [format "%-48s %-8s %-8s %-8s %s" net reason before after routing]
@@ -100,7 +113,8 @@ dict for {name reason} $round {
   dict set changed $name $reason
 }
 set pairs 0
-foreach marker [check_routed $block reroute] {
+set next_markers {}
+foreach marker [check_routed $block reroute$round_no] {
   lassign $marker rule names
   set touched [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]
   set held [lmap name $names {expr {[dict exists $changed $name] ? [continue] : $name}}]
@@ -109,10 +123,25 @@ foreach marker [check_routed $block reroute] {
     continue
   }
   incr pairs
-  utl::warn FLW 2 "ECO reroute: checker: $rule between changed [join $touched { }] and held [join $held { }]"
+  utl::warn FLW 2 "ECO reroute: round $round_no, checker: $rule between changed [join $touched { }] and held\
+    [join $held { }]"
+  foreach name $names {
+    dict set next_markers $name 1
+  }
 }
-utl::report "ECO reroute: [dict size $round] nets routed again, none other changed; checker: $pairs markers\
-  between changed and held nets"
+# for the next round: the changed set with this round's nets, and the nets of the markers left
+set out [open $eco_dir/changed_nets_reroute$round_no.txt w]
+dict for {name reason} $changed {
+  puts $out "$name $reason"
+}
+close $out
+set out [open $eco_dir/marker_nets_reroute$round_no.txt w]
+foreach name [lsort [dict keys $next_markers]] {
+  puts $out $name
+}
+close $out
+utl::report "ECO reroute: round $round_no, [dict size $round] nets routed again, none other changed; checker:\
+  $pairs markers between changed and held nets"
 utl::report "ECO reroute: seconds in snapshot [dict get $step_seconds snapshot], detailed route\
   [dict get $step_seconds detailed_route], check [dict get $step_seconds check], compare\
   [dict get $step_seconds compare]"

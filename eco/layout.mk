@@ -66,15 +66,25 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/cones.tcl $(FLOW_TOP)/final.odb $(FLOW_TOP)/final
 	cp $(ECO_TOP_RESULTS)/5_4_eco.odb $@
 
 # The nets of the checker's markers between changed and held nets, routed again by
-# eco/eco_reroute.tcl in a session of its own
+# eco/eco_reroute.tcl, a session for each round on the round before's database, until a round
+# leaves no such marker or ECO_REROUTE_ROUNDS have run
+ECO_REROUTE_ROUNDS = 3
 $(ECO_TOP)/reroute.odb: $(ECO_TOP)/eco.odb $(FLOW_TOP)/final.sdc eco/eco_reroute.tcl eco/eco_procs.tcl \
     eco/check_routing.tcl
-	rm -f $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb
+	rm -f $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb $(ECO_TOP)/eco/*_reroute*.txt $(ECO_TOP)/eco/reroute_nets*.txt
 	cp $(ECO_TOP)/eco.odb $(ECO_TOP_RESULTS)/5_route.odb
 	cp $(FLOW_TOP)/final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
-	$(call flow_timed,degu_chn_eco reroute,$(ECO_ORFS) run RUN_SCRIPT=eco/eco_reroute.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_reroute ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco \
-	  ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl 'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)')
+	@mkdir -p build
+	for round in $$(seq 1 $(ECO_REROUTE_ROUNDS)); do \
+	  start=$$(date +%s); $(ECO_ORFS) run RUN_SCRIPT=eco/eco_reroute.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_reroute_$$round ECO_REROUTE_ROUND=$$round \
+	    ECO_FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) ECO_DIR=$(ECO_TOP)/eco \
+	    ECO_CHECK_SCRIPT=$(CURDIR)/eco/check_routing.tcl 'ECO_CHECK_GRIDS=$(ECO_CHECK_GRIDS)'; status=$$?; \
+	  echo "degu_chn_eco reroute $$round $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_TIMES); \
+	  test $$status -eq 0 || exit 1; \
+	  cp $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb $(ECO_TOP_RESULTS)/5_route.odb || exit 1; \
+	  test -s $(ECO_TOP)/eco/marker_nets_reroute$$round.txt || break; \
+	done
 	cp $(ECO_TOP_RESULTS)/5_5_eco_reroute.odb $@
 
 # final stage, as 1.0's top: fill, report, netlist, parasitics and GDS
