@@ -242,3 +242,8 @@ pictures: $(BUILD)/chn_part/final.odb $(BUILD)/degu_chn/final.odb
 	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_layout.png $(PICTURE)
 	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.6 PICTURE_OUT=runs/degu_chn_small.png $(PICTURE)
 	@ls -l runs/*_layout.png runs/degu_chn_small.png
+
+# release 1.1: the ECO top, with the ECO's cells (names eco_*) highlighted
+.PHONY: eco-picture
+eco-picture: $(BUILD)/eco/degu_chn/final.odb
+	PICTURE_DB=$< PICTURE_RESOLUTION=0.2 PICTURE_HIGHLIGHT='eco_*' PICTURE_OUT=runs/degu_chn_eco_layout.png $(PICTURE)

@@ -39,3 +39,24 @@ degu_chn,setup_slack_ns,0.067098
 degu_chn,synth_cells,6011
 degu_chn,timed_endpoints,9079
 degu_chn,wire_length_um,147389
+degu_chn-eco,bench_align_latency_cycles,751
+degu_chn-eco,bench_channel_samples_per_kcycle,2000
+degu_chn-eco,bench_deskew_latency_cycles,752
+degu_chn-eco,bench_idle_from_ns,1036
+degu_chn-eco,bench_idle_to_ns,3703
+degu_chn-eco,bench_release_to_output_cycles,687
+degu_chn-eco,bench_steady_from_ns,11801
+degu_chn-eco,bench_steady_to_ns,14760
+degu_chn-eco,cell_area_um2,1284.5
+degu_chn-eco,core_area_um2,72216.1
+degu_chn-eco,die_area_um2,73442.2
+degu_chn-eco,excepted_endpoints,1102
+degu_chn-eco,exceptions,16
+degu_chn-eco,hold_slack_ns,0.002769
+degu_chn-eco,max_delays_ns,0.8
+degu_chn-eco,period_ns,0.88889
+degu_chn-eco,power_mw,91.9507
+degu_chn-eco,setup_slack_ns,0.061915
+degu_chn-eco,synth_cells,6125
+degu_chn-eco,timed_endpoints,9103
+degu_chn-eco,wire_length_um,166887

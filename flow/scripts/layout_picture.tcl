@@ -1,5 +1,5 @@
 # Layout picture of a routed level: macros, standard cells and clock nets, power grid and signal nets hidden
-# Run: PICTURE_DB=... PICTURE_RESOLUTION=um_per_pixel PICTURE_OUT=file.png openroad -gui -exit (QT_QPA_PLATFORM=offscreen)
+# Run: PICTURE_DB=... PICTURE_RESOLUTION=um_per_pixel PICTURE_OUT=file.png [PICTURE_HIGHLIGHT=glob] openroad -gui -exit (QT_QPA_PLATFORM=offscreen)
 
 read_db $::env(PICTURE_DB)
 set die [[ord::get_db_block] getDieArea]
@@ -10,6 +10,15 @@ set area [list [expr {[$die xMin] / double($um)}] [expr {[$die yMin] / double($u
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# optional: cells whose names match PICTURE_HIGHLIGHT (a glob) drawn in the first highlight colour
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  set count [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0]
+  if {$count == 0} {
+    error "no cell matches $::env(PICTURE_HIGHLIGHT)"
+  }
+  puts "highlighted $count cells matching $::env(PICTURE_HIGHLIGHT)"
+}
 
 # An offscreen window has no size until it is shown, so the die is given as the area.
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)
