@@ -287,3 +287,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations
      - 2144 nets rerouted, cells added 837
      - r27_release_1_1_eco2.rst
+   * - r28
+     - degu_chn ECO
+     - w31: sign-off PASS (30), --release PASS (31)
+     - +61.9 (sign-off, SS)
+     - 0
+     - +2.8 sign-off; +2.9 flat FF
+     - 0
+     - 0 router violations
+     - 2169 nets rerouted, cells added 838
+     - r28_release_1_1_signoff.rst

@@ -127,16 +127,20 @@ What changed at the ports: nothing at the pins. Software sees that an ERROR now 
 that an OKAY access met by a core reset may have been undone (read a setting back), and that
 high `EQ_COEF` writes must be repeated after every core reset (interface, Requests that meet).
 
-Status of release 1.1 ([runs/r27_release_1_1_eco2.rst](runs/r27_release_1_1_eco2.rst), after
-[runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)): not signed off. Done: the rule in the
-interface and plan, the bench sweep (fails on 1.0 with 139 misses, passes on the patched RTL), the
-proof, a clean rebuild of 1.0 that matches r25 exactly with `signoff run --release` passing on
-chn_part (29) and degu_chn (30) on it (r27), and the ECO layout with its drive repair, split 1.0
-gates, checker in fresh sessions and a reroute stage (`eco/eco_reroute.tcl`). On ECO build w28 the
-sign-off failed only routing (13 marker pairs, since fixed by the reroute stage: routing passes on
-w29) and electrical (9 slew pins); every own check passed, slack and flat timing included. Open:
-4 slew pins over 0.32 ns at SS on build w30 (signoff/pending), and the full and `--release` runs
-of degu_chn-eco on a build without them.
+Status of release 1.1 ([runs/r28_release_1_1_signoff.rst](runs/r28_release_1_1_signoff.rst),
+after [runs/r27_release_1_1_eco2.rst](runs/r27_release_1_1_eco2.rst) and
+[runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)): signed off. On ECO build w31 (commit
+12f2f45, release 1.0 rebuilt from an empty build folder and matching r25, `make eco-1v0-sums`:
+0 differ), `signoff run signoff/degu_chn_eco.toml --record` ended `SIGNOFF PASS degu_chn-eco:
+30 passed` and `--release` ended `SIGNOFF PASS degu_chn-eco: 31 passed` (setup +61.9 ps, hold
++2.8 ps; cells added 838, removed 631, nets rerouted 2169); chn_part's `--release` passed (29) on
+the same 1.0 build. Every own check of the ECO top passed on w31 (flat timing, clock trees, scan
+shift, Gray spread, idle power, SLVT share, the four-state check). signoff/pending holds no row.
+Done with it: the rule in the interface and plan, the bench sweep (fails on 1.0 with 139 misses,
+passes on the patched RTL), the proof, and the ECO layout: drive repair, split 1.0 gates, buffers
+beside 1.0 drivers for far new loads, the router's checker in fresh sessions, and reroute rounds
+(`eco/eco_reroute.tcl`). Hold at FF at the top stays thin (+2.8 ps in sign-off, +2.9 ps flat), as
+in release 1.0.
 
 ## Building and testing
 
