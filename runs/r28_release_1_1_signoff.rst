@@ -13,8 +13,8 @@ Release 1.0 rebuilt
 (02:21 to 03:38; chn_part route 1320 s, degu_chn route 1017 s). ``make eco-1v0-sums``: ``release
 1.0 stages and results: 0 differ`` against r25. ``make signoff-release-chn_part
 SIGNOFF_THREADS=6`` on that build: ``SIGNOFF PASS chn_part: 29 passed`` (setup +29.9 ps, hold
-+4.0 ps). degu_chn's ``--release`` was not run again on this build; it passed on r27's rebuild,
-whose stage sums are the same.
++4.0 ps). ``make signoff-release-degu_chn SIGNOFF_THREADS=12`` on the same build, after the ECO
+runs (05:34 to 05:50): ``SIGNOFF PASS degu_chn: 30 passed`` (setup +61.9 ps, hold +1.4 ps).
 
 Changes for build w31
 ---------------------
@@ -84,3 +84,10 @@ Release run
 run had written its rows): ``SIGNOFF PASS degu_chn-eco: 31 passed; not applicable: antenna,
 rebuilt, faults``, with record passing 23 of 23 against runs/signoff.csv and the same figures.
 Release 1.1 is signed off on build w31.
+
+CI
+--
+
+``.ci/run`` on a clean clone of e973628 (this record without this section and the degu_chn
+release line), with an empty HOME and ``env -i`` but for PATH and the tool locations: ``ci: 16
+passed, 0 failed`` in 12.1 minutes. No CI part runs the ECO stages.

@@ -133,8 +133,8 @@ after [runs/r27_release_1_1_eco2.rst](runs/r27_release_1_1_eco2.rst) and
 12f2f45, release 1.0 rebuilt from an empty build folder and matching r25, `make eco-1v0-sums`:
 0 differ), `signoff run signoff/degu_chn_eco.toml --record` ended `SIGNOFF PASS degu_chn-eco:
 30 passed` and `--release` ended `SIGNOFF PASS degu_chn-eco: 31 passed` (setup +61.9 ps, hold
-+2.8 ps; cells added 838, removed 631, nets rerouted 2169); chn_part's `--release` passed (29) on
-the same 1.0 build. Every own check of the ECO top passed on w31 (flat timing, clock trees, scan
++2.8 ps; cells added 838, removed 631, nets rerouted 2169); `--release` passed on chn_part (29)
+and on degu_chn (30) on the same 1.0 build. Every own check of the ECO top passed on w31 (flat timing, clock trees, scan
 shift, Gray spread, idle power, SLVT share, the four-state check). signoff/pending holds no row.
 Done with it: the rule in the interface and plan, the bench sweep (fails on 1.0 with 139 misses,
 passes on the patched RTL), the proof, and the ECO layout: drive repair, split 1.0 gates, buffers
