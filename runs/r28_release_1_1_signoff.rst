@@ -91,3 +91,18 @@ CI
 ``.ci/run`` on a clean clone of e973628 (this record without this section and the degu_chn
 release line), with an empty HOME and ``env -i`` but for PATH and the tool locations: ``ci: 16
 passed, 0 failed`` in 12.1 minutes. No CI part runs the ECO stages.
+
+make signoff
+------------
+
+``make signoff`` on this build (05:51 to 07:00, every flow stage found up to date by its content
+sums, so that it ran the hand-off writing and the 23 steps): ``signoff: 23 steps, 0 failed``, with
+``SIGNOFF PASS chn_part: 29 passed``, ``SIGNOFF PASS degu_chn: 30 passed`` and ``SIGNOFF PASS
+degu_chn-eco: 31 passed`` (signoff-degu_chn 2185 s and signoff-degu_chn_eco 2262 s side by side;
+checks-power 1098 s). The build it ran on started from an empty build folder this session, made by
+``make -j2 handoff`` and ``make eco-layout`` with the reroute stage run again after 12f2f45; one
+``make signoff`` from a clean checkout in a single command was not run.
+
+Scan: 1.0's top has 22,021 flops on its 19 chains, the ECO top 22,020: the ECO removes
+``idle_seen`` and stitches its chain round it, and its 14 new registers (``bus_addr[12:0]``,
+``bus_write``, DFFHQNx1) join no chain.

@@ -134,13 +134,35 @@ after [runs/r27_release_1_1_eco2.rst](runs/r27_release_1_1_eco2.rst) and
 0 differ), `signoff run signoff/degu_chn_eco.toml --record` ended `SIGNOFF PASS degu_chn-eco:
 30 passed` and `--release` ended `SIGNOFF PASS degu_chn-eco: 31 passed` (setup +61.9 ps, hold
 +2.8 ps; cells added 838, removed 631, nets rerouted 2169); `--release` passed on chn_part (29)
-and on degu_chn (30) on the same 1.0 build. Every own check of the ECO top passed on w31 (flat timing, clock trees, scan
-shift, Gray spread, idle power, SLVT share, the four-state check). signoff/pending holds no row.
+and on degu_chn (30) on the same 1.0 build. Every own check of the ECO top passed on w31 (flat
+timing, clock trees, scan shift, Gray spread, idle power, SLVT share, the four-state check). signoff/pending holds no row.
 Done with it: the rule in the interface and plan, the bench sweep (fails on 1.0 with 139 misses,
 passes on the patched RTL), the proof, and the ECO layout: drive repair, split 1.0 gates, buffers
 beside 1.0 drivers for far new loads, the router's checker in fresh sessions, and reroute rounds
 (`eco/eco_reroute.tcl`). Hold at FF at the top stays thin (+2.8 ps in sign-off, +2.9 ps flat), as
-in release 1.0.
+in release 1.0. `make signoff` on the same build ended `signoff: 23 steps, 0 failed`, with
+SIGNOFF PASS on chn_part (29), degu_chn (30) and degu_chn-eco (31); that build was made from an
+empty build folder stage by stage, not by one `make signoff` from a clean checkout.
+
+Targets of the top in both releases (1.0 from r25; 1.1 from ECO build w31, r28):
+
+| target | specification | 1.0 (degu_chn) | 1.1 (degu_chn-eco) | run |
+|---|---|---|---|---|
+| channel samples per 1000 core cycles | 2000 | 2000 | 2000 | signoff bench |
+| strobe to first output | identical | 751 cycles | 751 cycles | signoff bench |
+| bench on the final netlist | pass | pass | pass (24 items) | signoff gatesim |
+| top outline | 72,700 to 74,200 um^2 | 73,442 um^2 | 73,442 um^2 | signoff goals |
+| top cells, synthesized / routed | ceiling 28,000 | 6,011 / 9,572 | 6,125 / 9,779 | signoff figures, `make eco-checks-slvt-degu_chn` |
+| ECO cells added / removed, nets rerouted | 900 / 700 / 2800 | | 838 / 631 / 2169 | signoff goals |
+| setup slack at SS, every mode | 0 | +61.9 ps | +61.9 ps | signoff slack |
+| hold slack at FF and TT | 0 | +1.4 ps | +2.8 ps | signoff slack |
+| flat timing, worst setup / hold | 0 | +29.9 / +1.4 ps | +29.9 / +2.9 ps | `make checks-flat`, `eco-checks-flat` |
+| core insertion (top) and skew (top, all core sinks) | 595 ps, 80 / 100 ps | 536.1 ps, 63.0 / 69.0 ps | 537.3 ps, 62.0 / 70.8 ps | `make checks-clocks`, `eco-checks-clocks` |
+| Gray pointer bus spread | 150 ps | 5.0 ps | 5.0 ps | `make checks-gray`, `eco-checks-gray` |
+| idle standard-cell power | 15% | 7.79% | 7.79% (9.305 of 119.386 mW) | `make checks-power`, `eco-checks-power` |
+| power (sign-off figure) | | 91.92 mW | 91.95 mW | signoff power |
+| SLVT share | 25% | 9.8% | 9.8% | `make checks-slvt-degu_chn`, `eco-checks-slvt-degu_chn` |
+| scan shift through every chain | pass | 19 chains, 22,021 flops | 19 chains, 22,020 flops (`idle_seen` removed and its chain stitched round it; the 14 new registers join no chain) | `make checks-scan-degu_chn`, `eco-checks-scan-degu_chn` |
 
 ## Building and testing
 
