@@ -119,29 +119,22 @@ ci-model-test:
 ci-unit:
 	$(call ci_part,unit,$(MAKE) -S unit THREADS=2)
 
-ci-signoff-design: ci-eco-sources
-	$(call ci_part,signoff-design,$(CI_SIGNOFF) signoff/degu_chn.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design \
-	  && $(CI_SIGNOFF) signoff/degu_chn_eco.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design_eco)
+ci-signoff-design:
+	$(call ci_part,signoff-design,$(CI_SIGNOFF) signoff/degu_chn.toml --only lock$(comma)design -j 1 --out $(BUILD)/signoff/ci_design)
 
-# Bench, mutants and coverage judge the design of release 1.1, the 1.0 sources with the patches of
-# eco/. Release 1.0's own results on its locked RTL and bench stand in its records.
-ci-signoff-bench: ci-eco-sources
-	$(call ci_part,signoff-bench,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only bench -j 2 --out $(BUILD)/signoff/ci_bench)
+ci-signoff-bench:
+	$(call ci_part,signoff-bench,$(CI_SIGNOFF) signoff/degu_chn.toml --only bench -j 2 --out $(BUILD)/signoff/ci_bench)
 
-ci-signoff-mutants: ci-eco-sources
-	$(call ci_part,signoff-mutants,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only mutants -j $(CI_MUTANT_THREADS) --out $(BUILD)/signoff/ci_mutants)
+ci-signoff-mutants:
+	$(call ci_part,signoff-mutants,$(CI_SIGNOFF) signoff/degu_chn.toml --only mutants -j $(CI_MUTANT_THREADS) --out $(BUILD)/signoff/ci_mutants)
 
-ci-signoff-coverage: ci-eco-sources
-	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn_eco.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
+ci-signoff-coverage:
+	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
 
-.PHONY: ci-eco-sources
-ci-eco-sources:
-	@$(MAKE) -S --no-print-directory eco-sources >/dev/null
+ci-checks-rtl:
+	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad sweep-1v0-fails)
 
-ci-checks-rtl: ci-eco-sources
-	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad eco-sweep-1v0-fails)
-
-ci-proofs: ci-eco-sources
+ci-proofs:
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)
 
 # The partition's flow is built by one part at a time. The parts after it name the database they
@@ -171,25 +164,21 @@ ci-flow-cases: ci-flow-place
 ci-checks-placed: ci-flow-place
 	$(call ci_part,checks-placed,$(MAKE) -S checks-slvt checks-scan checks-slvt-bad checks-scan-bad)
 
-# Sign-off: release 1.0's levels to GDS and the register port ECO on its routed top (eco/), the
-# sign-off command on each of the three configurations, then the project's own checks on 1.0 and
-# on the ECO. The steps run side by side under make -k, each with its output in
-# build/signoff_steps/STEP.log, printed in order at the end. Every step runs, however another
-# ended, and the last line counts the steps that failed. A level whose misses all stand in
-# signoff/pending ends SIGNOFF OPEN, which counts as passed here.
-# The longest steps come first. The top's sign-off runs wait for the partition's, whose whole run
-# their levels check reads.
-SIGNOFF_STEPS = signoff-chn_part checks-power eco-checks-power signoff-degu_chn signoff-degu_chn_eco \
-  checks-scan-degu_chn eco-checks-scan-degu_chn checks-flat eco-checks-flat checks-clocks eco-checks-clocks \
-  checks-gray eco-checks-gray checks-xcheck eco-checks-xcheck checks-slvt checks-slvt-degu_chn \
-  eco-checks-slvt-degu_chn checks-scan checks-bad checks-flat-bad checks-power-bad eco-1v0-sums
+# Sign-off: both levels to GDS, the sign-off command on each, then the project's own checks. The
+# steps run side by side under make -k, each with its output in build/signoff_steps/STEP.log,
+# printed in order at the end. Every step runs, however another ended, and the last line counts
+# the steps that failed. A level whose misses all stand in signoff/pending ends SIGNOFF OPEN, which
+# counts as passed here. The longest steps come first. The top's sign-off run waits for the
+# partition's, whose whole run its levels check reads.
+SIGNOFF_STEPS = signoff-chn_part checks-power signoff-degu_chn checks-scan-degu_chn checks-flat checks-clocks \
+  checks-gray checks-xcheck checks-slvt checks-slvt-degu_chn checks-scan checks-bad checks-flat-bad checks-power-bad
 SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
-signoff: handoff eco-handoff
+signoff: handoff
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
-	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi eco-flat-libraries
+	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi
 	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
 	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log; \
@@ -197,7 +186,7 @@ signoff: handoff eco-handoff
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
 
-signoff-step-signoff-degu_chn signoff-step-signoff-degu_chn_eco: signoff-step-signoff-chn_part
+signoff-step-signoff-degu_chn: signoff-step-signoff-chn_part
 
 signoff-step-%:
 	@start=$$(date +%s); \
@@ -207,7 +196,7 @@ signoff-step-%:
 	  echo "signoff step $*: $$(cat $(SIGNOFF_STEP_DIR)/$*.verdict) after $$(( $$(date +%s) - start )) s"
 
 # The release bars on each configuration, side by side, after make signoff
-RELEASE_CONFIGS = chn_part degu_chn degu_chn_eco
+RELEASE_CONFIGS = chn_part degu_chn
 .PHONY: signoff-release $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 signoff-release: $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 
@@ -232,7 +221,7 @@ clean:
 -include flow/handoff.mk
 -include checks/power.mk
 -include tests/formal/proofs.mk
--include eco/eco.mk
+-include tests/sweep.mk
 
 # layout pictures of the routed levels for runs/ and the README (grid and signal nets hidden)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_picture.tcl
@@ -242,8 +231,3 @@ pictures: $(BUILD)/chn_part/final.odb $(BUILD)/degu_chn/final.odb
 	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_layout.png $(PICTURE)
 	PICTURE_DB=$(BUILD)/degu_chn/final.odb PICTURE_RESOLUTION=0.6 PICTURE_OUT=runs/degu_chn_small.png $(PICTURE)
 	@ls -l runs/*_layout.png runs/degu_chn_small.png
-
-# release 1.1: the ECO top, with the ECO's cells (names eco_*) highlighted
-.PHONY: eco-picture
-eco-picture: $(BUILD)/eco/degu_chn/final.odb
-	PICTURE_DB=$< PICTURE_RESOLUTION=0.2 PICTURE_HIGHLIGHT='eco_*' PICTURE_OUT=runs/degu_chn_eco_layout.png $(PICTURE)

@@ -1,9 +1,11 @@
 // AHB-Lite slave and the hclk register file
 //
 // ID, SCRATCH and HSTATUS answer with no wait states. Every other mapped address is a core-side
-// access: we hold its address and write data in the register file, raise a four-phase request
-// towards core_regs and keep HREADYOUT low until the synchronized acknowledge returns. Map errors
-// and core resets are answered here with the two-cycle ERROR response.
+// access: we hold its address in the register file, pass address and write data to the request
+// registers as we raise a four-phase request towards core_regs, and keep HREADYOUT low until the
+// synchronized acknowledge returns. Map errors,
+// and core-side accesses that find the core in reset before their request rises, are answered here
+// with the two-cycle ERROR response. Once the request is up, only the core's answer ends the access.
 module ahb_regs
   import degu_pkg::*;
 (
@@ -48,6 +50,8 @@ module ahb_regs
   logic        reg_clk_en;
   logic [31:0] scratch;
   logic        scratch_write;
+  logic [12:0] bus_addr;
+  logic        bus_write;
   logic        error_first;
   logic        hreadyout_q;
   logic        hresp_q;
@@ -147,14 +151,17 @@ module ahb_regs
 
   // core access progress
   logic launch_ok;
+  logic launch;
   logic waiting;
   logic abort;
   logic complete;
 
   assign launch_ok = settled && !ack_sync;
   assign waiting = state != H_IDLE;
-  assign abort = waiting && core_reset_sync;
-  assign complete = (state == H_WAIT) && ack_sync && !core_reset_sync;
+  assign abort = ((state == H_WDATA) || (state == H_LAUNCH)) && core_reset_sync;
+  assign complete = (state == H_WAIT) && ack_sync;
+  assign launch = hresetn && launch_ok
+               && (((state == H_IDLE) && accept_core && !hwrite) || (((state == H_WDATA) || (state == H_LAUNCH)) && !abort));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -253,7 +260,7 @@ module ahb_regs
   assign hresp = hresp_q;
 
   // register file, clocked only on a load or in reset
-  assign reg_clk_en = scratch_write || accept_core || (state == H_WDATA) || !hresetn;
+  assign reg_clk_en = scratch_write || accept_core || launch || !hresetn;
 
   clock_gate u_reg_gate (
     .clk      (hclk),
@@ -270,12 +277,18 @@ module ahb_regs
     end
   end
 
+  // The request registers change only at a launch, which waits until the core has seen the last
+  // request fall. A request withdrawn by hresetn can still be taken by the core for a few of its
+  // edges, and must find its own address and data there. Write data is taken from the bus at the
+  // launch, since the data phase is held in wait states until then.
   always_ff @(posedge reg_clk) begin
     if (accept_core) begin
-      core_addr <= haddr[14:2];
-      core_write <= hwrite;
+      bus_addr <= haddr[14:2];
+      bus_write <= hwrite;
     end
-    if (state == H_WDATA) begin
+    if (launch) begin
+      core_addr <= (state == H_IDLE) ? haddr[14:2] : bus_addr;
+      core_write <= (state == H_IDLE) ? hwrite : bus_write;
       core_wdata <= hwdata;
     end
   end

@@ -1,10 +1,11 @@
 // Core end of the register handshake and the core-side registers
 //
-// A request from ahb_regs is taken once it has been seen low since the last core reset, copied
-// into core registers and executed. Settings complete at once. Coefficient, capture and command
-// accesses wait here until the unit behind them is done, so the acknowledge is raised only when
-// the access has taken effect. The acknowledge then holds read data and error until the request
-// falls.
+// A request from ahb_regs is taken once the previous acknowledge has fallen, copied into core
+// registers and executed. Settings complete at once. Coefficient, capture and command accesses
+// wait here until the unit behind them is done, so the acknowledge is raised only when the access
+// has taken effect. The acknowledge then holds read data and error until the request falls, and a
+// core reset leaves it standing: a request that meets the reset before its acknowledge is answered
+// with an error while the reset lasts.
 module core_regs
   import degu_pkg::*;
 (
@@ -89,7 +90,6 @@ module core_regs
 
   cstate_t     state;
   logic        req_sync;
-  logic        idle_seen;
   logic [2:0]  reset_count;
   logic [12:0] cmd_addr;
   logic        cmd_write;
@@ -116,15 +116,6 @@ module core_regs
       if (reset_count == 3'd6) begin
         in_reset <= 1'b0;
       end
-    end
-  end
-
-  // a request left over from before a core reset is never executed
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_seen <= 1'b0;
-    end else if (!req_sync) begin
-      idle_seen <= 1'b1;
     end
   end
 
@@ -157,7 +148,7 @@ module core_regs
   assign hit_eq = byte_addr[15:11] == ADDR_EQ_COEF[15:11];
   assign hit_cap = byte_addr[15:12] == ADDR_CAP0[15:12];
   assign exec = state == C_EXEC;
-  assign take = (state == C_IDLE) && req_sync && idle_seen && !in_reset;
+  assign take = (state == C_IDLE) && req_sync && !ack && !in_reset;
 
   // one-cycle commands
   logic eq_write_now;
@@ -228,19 +219,28 @@ module core_regs
 
   assign wait_done = !fir_req && !fir_read_wait && !fir_swap_req && !eq_wait && !cap_wait;
 
+  // Acknowledge and error are not reset. A request seen in reset is answered with an error
+  // unless it was acknowledged before, because nothing of it can still take effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= C_IDLE;
-      ack <= 1'b0;
-      err <= 1'b0;
       fir_req <= 1'b0;
       fir_read_wait <= 1'b0;
       fir_swap_req <= 1'b0;
       eq_wait <= 1'b0;
       cap_wait <= 1'b0;
+      if (!req_sync) begin
+        ack <= 1'b0;
+      end else if (!ack) begin
+        ack <= 1'b1;
+        err <= 1'b1;
+      end
     end else begin
       case (state)
         C_IDLE: begin
+          if (!req_sync) begin
+            ack <= 1'b0;
+          end
           if (take) begin
             state <= C_EXEC;
           end
@@ -291,7 +291,8 @@ module core_regs
               cap_wait <= 1'b0;
               err <= cap_rd_err;
             end
-            if (wait_done) begin
+            // a coefficient word is stored from the grant on, so it is acknowledged there
+            if (wait_done || (fir_req && fir_grant && cmd_write)) begin
               ack <= 1'b1;
               state <= C_ACK;
             end
@@ -325,12 +326,13 @@ module core_regs
     end
   end
 
-  // staged low halves
+  // Staged low halves. They are not reset, so a write that meets the reset must not load them:
+  // it is answered with an error.
   always_ff @(posedge clk) begin
-    if (exec && hit_fir && cmd_write && !half) begin
+    if (exec && rst_n && hit_fir && cmd_write && !half) begin
       fir_stage <= cmd_wdata;
     end
-    if (exec && hit_eq && cmd_write && !half) begin
+    if (exec && rst_n && hit_eq && cmd_write && !half) begin
       eq_stage <= cmd_wdata;
     end
   end

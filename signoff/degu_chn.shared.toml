@@ -1,5 +1,4 @@
-# Top level: settings shared by release 1.0 (degu_chn.toml) and the register port ECO
-# (degu_chn_eco.toml)
+# Top level: modes, macros, port budgets and crossings
 
 [[mode]]
 name = "func"

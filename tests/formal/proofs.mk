@@ -1,6 +1,6 @@
 # Equivalence proofs for mutants that no test can catch, each with a bad mutant that must fail,
-# and the register port proof on the patched RTL of release 1.1 (four property groups and a cover
-# task) and on the RTL of release 1.0 (its cases A and B and a staged low half), which must fail.
+# and the register port proof on the RTL (four property groups and a cover task) and on the
+# register port of release 1.0 (its cases A and B and a staged low half), which must fail.
 # Run from the repository root. A proof passes only when sby ends PASS; FAIL, UNKNOWN, ERROR or a
 # time-out is a failure.
 
@@ -37,9 +37,8 @@ define formal_run
 endef
 
 .PHONY: proofs proofs-bad
-# the register port proof reads the patched copy of the RTL
 proofs: runs = $(PROOFS)
-proofs: eco-sources
+proofs:
 	$(call formal_run,PASS)
 
 proofs-bad: runs = $(PROOFS_BAD)

@@ -1,6 +1,6 @@
-# The patched RTL is proved in four tasks, one for each group of properties, so that each has a
-# smaller cone and its own time limit. The release tasks run the RTL of 1.0 with hresetn held
-# high after the start and must fail: release on any ERROR effect, release_b on a coefficient
+# The RTL is proved in four tasks, one for each group of properties, so that each has a smaller
+# cone and its own time limit. The release tasks run the register port of release 1.0
+# (tests/cases/register_port_1v0) with hresetn held high after the start and must fail: release on any ERROR effect, release_b on a coefficient
 # write with no core reset before the core takes it, release_low on a staged low half.
 [tasks]
 eco_error eco_okay eco_once eco_hang: patched proof
@@ -63,7 +63,7 @@ ICGx1_ASAP7_75t_R.sv tests/formal/register_port_cells.sv
 tests/formal/register_port_edge.v
 tests/formal/sync_2ff_late.sv
 tests/formal/register_port.sv
-patched: ahb_regs.sv build/eco/rtl/ahb_regs.sv
-patched: core_regs.sv build/eco/rtl/core_regs.sv
-old: rtl/ahb_regs.sv
-old: rtl/core_regs.sv
+patched: rtl/ahb_regs.sv
+patched: rtl/core_regs.sv
+old: tests/cases/register_port_1v0/ahb_regs.sv
+old: tests/cases/register_port_1v0/core_regs.sv
