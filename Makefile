@@ -233,6 +233,7 @@ clean:
 -include checks/power.mk
 -include tests/formal/proofs.mk
 -include eco/eco.mk
+-include checks/hold.mk
 
 # layout pictures of the routed levels for runs/ and the README (grid and signal nets hidden)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_picture.tcl
