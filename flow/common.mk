@@ -48,10 +48,14 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 MACRO_HALO = 2
 
 # repair
-# Hold is repaired to 20 ps, since detailed routing took up to 16 ps of the 10 ps margin that the
-# first routed runs left at the SRAM and port inputs. Slew is repaired 20% below the limits, since
+# Before routing, hold is repaired to 8 ps on estimated parasitics. A scan link between two LVT
+# flops on one clock leaf keeps about +10 ps at FF, so it needs no buffer at this margin, while
+# the 20 ps of release 1.0 gave every such link one. What routing takes from an endpoint is
+# repaired on the extracted parasitics of the routed level (HOLD_ROUTED_MARGIN, flow/LEVEL/config.mk).
+# Hold repair alone may take the RVT delay cells. Slew is repaired 20% below the limits, since
 # long nets out of the top's register bank read 0.41 ns after routing against 0.32.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 8
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -15,6 +15,7 @@ DEGU_RTL ?= rtl/degu_pkg.sv $(filter-out rtl/degu_pkg.sv,$(sort $(wildcard rtl/*
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'DEGU_RTL=$(DEGU_RTL)'
 FLOW_SUM = flow/scripts/content_sum.sh
+FLOW_ECO_CORNERS = slow fast typical
 FLOW_TIMES = build/flow_times.log
 
 # $(call flow_sum,SUM_FILE,ORFS_COMMAND,VARIABLES,FILES)
@@ -42,6 +43,7 @@ FLOW_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_
   SCAN_CHAINS SCAN_BUFFER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS
 FLOW_CTS_VARS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CLOCK_TRIM \
+  HOLD_DELAY_CELLS \
   CTS_BUF_LIST CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_USE_CELLS FLOW_SDC
 FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FASTROUTE_TCL \
@@ -49,7 +51,8 @@ FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FAS
   SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS
 FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
-FLOW_ECO_VARS = LIB_FILES CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+FLOW_ECO_VARS = LIB_FILES CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES RCX_RULES CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+  HOLD_ROUTED_MARGIN HOLD_DELAY_CELLS \
   DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 FLOW_GRT_HOOKS_degu_chn = flow/scripts/clock_reach.tcl
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
@@ -64,7 +67,8 @@ FORCE:
 # ECO on a routed level, by flow/scripts/eco.tcl with the level's flow/LEVEL/eco.tcl, into
 # build/LEVEL/eco/ and the flow's 5_4_eco.odb. A level without the script, or with comments alone
 # in it, passes its routed database through unchanged and routes nothing. A trial names another
-# script in FLOW_ECO_<level>, for example FLOW_ECO_chn_part=tests/cases/eco_hold_trial.tcl.
+# script in FLOW_ECO_<level>, for example FLOW_ECO_chn_part=tests/cases/eco_hold_trial.tcl. The
+# stage times hold at the typical corner too, as sign-off does.
 flow_eco_script = $(or $(FLOW_ECO_$(1)),flow/$(1)/eco.tcl)
 flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' $(call flow_eco_script,$(1)))
 
@@ -72,7 +76,7 @@ flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' $(call flow_eco
 define flow_eco
 	cp build/$(1)/route.odb $(3)/5_route.odb
 	$(call flow_timed,$(1) eco,$(2) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SCRIPT=$(call flow_eco_script,$(1)) ECO_DIR=build/$(1)/eco)
+	  ECO_SCRIPT=$(call flow_eco_script,$(1)) ECO_DIR=build/$(1)/eco 'CORNERS=$(FLOW_ECO_CORNERS)')
 	cp $(3)/5_4_eco.odb build/$(1)/eco.odb
 endef
 
@@ -117,7 +121,8 @@ build/$(1)/route.odb: build/$(1)/route.sum
 	cp $(3)/5_route.odb $$@
 
 build/$(1)/eco.sum: build/$(1)/route.odb FORCE
-	$$(call flow_sum,$$@,$(2),$$(FLOW_ECO_VARS),build/$(1)/route.odb $$(call flow_eco_script,$(1)) flow/scripts/eco.tcl)
+	$$(call flow_sum,$$@,$(2) 'CORNERS=$$(FLOW_ECO_CORNERS)',$$(FLOW_ECO_VARS),build/$(1)/route.odb \
+	  $$(call flow_eco_script,$(1)) flow/scripts/eco.tcl flow/scripts/hold_repair.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.sum
 	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco

@@ -40,6 +40,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
   -macro_clustering_size 12 -macro_clustering_max_diameter 200
 export CLOCK_TRIM = all
 
+# routed hold repair
+# Sign-off asks +5 ps of hold, and the partition's registers read 4 to 6 ps less hold in flat
+# timing at the top than alone, so the routed partition is repaired to 12 ps.
+export HOLD_ROUTED_MARGIN = 12
+
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/chn_part_channels.tcl

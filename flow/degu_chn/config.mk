@@ -51,6 +51,10 @@ export CLOCK_TRIM = macros
 # global route: register clock pins far from their leaf move to a nearer one first
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_reach.tcl
 
+# routed hold repair: sign-off's +5 ps and 3 ps for the difference between the stage's reading and
+# sign-off's
+export HOLD_ROUTED_MARGIN = 8
+
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/degu_chn_channels.tcl

@@ -75,8 +75,8 @@ proc write_wiring {nets file_name} {
   close $out
 }
 
-# Nets that are new, or whose pins changed or moved since the routed database, join the changed
-# set and lose their wires.
+# Nets that are new, whose pins changed or moved since the routed database, or that lost their
+# wire, join the changed set and lose their wires.
 proc mark_changed {block route_nets changed_name} {
   upvar $changed_name changed
   foreach net [$block getNets] {
@@ -88,6 +88,9 @@ proc mark_changed {block route_nets changed_name} {
       dict set changed $name new
     } elseif {[net_pins $net] ne [lindex [dict get $route_nets $name] 0]} {
       dict set changed $name pins
+    } elseif {[$net getWire] eq "NULL" && [lindex [dict get $route_nets $name] 1] ne ""} {
+      # Repair that undoes a trial edit leaves the net's pins as they were but drops its wire.
+      dict set changed $name wire
     } else {
       continue
     }
@@ -336,7 +339,17 @@ while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "ECO: the design has unrouted nets: [llength $unrouted] without a wire, [lrange $unrouted 0 9]"
 }
 
 # fill and supplies
@@ -386,7 +399,7 @@ set out [open $eco_dir/eco_nets.txt w]
 puts $out "ECO $::env(DESIGN_NAME): [file tail $::env(ECO_SCRIPT)] on 5_route.odb"
 puts $out "cells new or changed: [llength $eco_cells]"
 puts $out "nets: [dict size $route_nets] before, [dict size $eco_nets] after"
-foreach reason {new pins removed access} {
+foreach reason {new pins wire removed access} {
   puts $out "changed set, $reason: [llength [lsearch -all [dict values $changed] $reason]]"
 }
 puts $out "nets outside the changed set whose routing changed: [llength $outside]"

@@ -91,7 +91,12 @@ if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) in {all macros}} {
   source flow/scripts/clock_trim.tcl
   estimate_parasitics -placement
 }
-repair_timing_helper
+# Hold repair may also take the RVT delay cells, which the platform bars from every other step: one
+# of them gives an SRAM input the delay of about three buffers.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement -verbose
 global_connect
