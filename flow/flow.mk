@@ -75,6 +75,8 @@ flow_eco_commands = $(shell grep -sv '^[[:space:]]*\(\#.*\)\?$$' $(call flow_eco
 # $(call flow_eco,LEVEL,ORFS_COMMAND,RESULTS)
 define flow_eco
 	cp build/$(1)/route.odb $(3)/5_route.odb
+	$(call flow_timed,$(1) extract,$(2) run RUN_SCRIPT=flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  ECO_DIR=build/$(1)/eco)
 	$(call flow_timed,$(1) eco,$(2) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SCRIPT=$(call flow_eco_script,$(1)) ECO_DIR=build/$(1)/eco 'CORNERS=$(FLOW_ECO_CORNERS)')
 	cp $(3)/5_4_eco.odb build/$(1)/eco.odb
@@ -122,7 +124,7 @@ build/$(1)/route.odb: build/$(1)/route.sum
 
 build/$(1)/eco.sum: build/$(1)/route.odb FORCE
 	$$(call flow_sum,$$@,$(2) 'CORNERS=$$(FLOW_ECO_CORNERS)',$$(FLOW_ECO_VARS),build/$(1)/route.odb \
-	  $$(call flow_eco_script,$(1)) flow/scripts/eco.tcl flow/scripts/hold_repair.tcl)
+	  $$(call flow_eco_script,$(1)) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold_repair.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.sum
 	rm -rf build/$(1)/eco && mkdir -p build/$(1)/eco

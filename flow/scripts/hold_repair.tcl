@@ -2,16 +2,12 @@
 #
 # The estimate before routing leaves each endpoint's hold to within a few picoseconds of the
 # margin, and routing moves it either way. Here every corner of the stage reads the extracted
-# parasitics, one read per corner, and repair buffers the endpoints under HOLD_ROUTED_MARGIN while
+# parasitics, and repair buffers the endpoints under HOLD_ROUTED_MARGIN while
 # setup keeps its room. New nets are estimated until the final stage extracts them.
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_DIR)/route.spef
-write_spef $spef
+# extracted parasitics (flow/scripts/extract.tcl)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_DIR)/route.spef
 }
 
 proc hold_report {label} {
