@@ -1406,6 +1406,38 @@ swapped in by an odb script after floorplan and stitched by location after globa
 ``test_mode`` every clock gate is transparent through its test enable and every reset
 synchronizer is bypassed. The SRAM contents are not kept through a scan shift.
 
+Hold repair
+-----------
+
+Hold is repaired twice. Before routing, the flow repairs it to 8 ps on estimated parasitics, after
+the clock tree and again at global route. After detailed routing, the ECO stage extracts the
+routed level and repairs hold again at SS, FF and TT, to 12 ps in the partition and 8 ps at the
+top (``flow/scripts/hold_repair.tcl``). Only hold repair may use the RVT delay cells
+``HB1xp67`` to ``HB4xp67``, which the platform bars from every other step.
+
+The pre-route margin comes from the scan links, which are most of the partition's endpoints. Two
+LVT scan flops on one clock leaf at FF have 27.9 to 34.3 ps of clock to QN against an SI hold time
+of -2.8 to 6.8 ps and 8 ps of hold uncertainty. Without its hold buffers, such a link read 10.9 ps
+at worst and 18.1 ps as a median in release 1.0's routed partition (r29). A margin under 10 ps
+therefore gives none of these links a buffer, while release 1.0's 20 ps gave 1,037 of the 1,836
+same-leaf links one or more. From the global route estimate to the extracted route, the scan and
+register endpoints lost 1 ps on average (17 ps at worst), so the 8 ps margin holds for almost all
+of them. The SRAM inputs and the input ports lost 9 and 12 ps on average, which the routed repair
+takes up where it is needed.
+
+The routed margins start from sign-off's goal of +5 ps. The flow's routed reading equals
+sign-off's to within 0.05 ps on every endpoint (r29). A partition's registers read 4 to 6 ps less
+hold in flat timing at the top than alone, because the top's tree adds its own derated path, so
+the partition is repaired to 12 ps and the top to 8 ps.
+
+The SRAM inputs are a class of their own. Their typical-only views give each input a hold time
+of 50 ps, and the clock pins of the SRAMs arrive at FF about 37 ps after the registers that feed
+them, once the 5% derates are counted (r29: 173 ps at the launching registers, 210 ps at the
+SRAM). Setup has room for an earlier SRAM clock, with 227 ps at the worst SRAM input and 358 ps
+at the worst SRAM output at SS. We keep the SRAM clock pins on the register tree as they are and
+give each input the fewest cells that reach its hold, which the delay cells allow. In release 1.0 the 281 SRAM inputs with hold buffers carried 1,103 buffers in
+the partition.
+
 Sizes and margins
 -----------------
 
