@@ -1402,9 +1402,48 @@ drives the top's ``scan_out[4p + k]``. Every ``scan_out`` is driven by 0 in RTL,
 are stitched in layout. Chain 4p keeps the top's ``scan_in[4p]`` on partition p's ``scan_in[0]`` as
 in RTL and takes the lane port registers after the partition's ``scan_out[0]``, so layout rewires
 only the top's ``scan_out[4p]`` and every partition input stays wired as in RTL. The kit's scan replacement does not work on ASAP7, so scan flops are
-swapped in by an odb script after floorplan and stitched by location after global placement. In
+swapped in by an odb script after floorplan and stitched after global placement. In
 ``test_mode`` every clock gate is transparent through its test enable and every reset
 synchronizer is bypassed. The SRAM contents are not kept through a scan shift.
+
+The order of the flops in a chain follows the clock tree. SDFHx1 only has QN, with 27 to 36 ps
+from clock to output and a scan input hold time of 2 to 8 ps at the fast corner, so a link
+between two flops on one leaf keeps about 10 ps after the 8 ps hold uncertainty. A link between
+two leaves also sees their skew and takes hold buffers. The stitch therefore takes the flops of a
+domain by the net at their clock pin, one gate output or root net after another with the nearest
+end first, and orders the flops of each net along the curve on which the tree builder sorts sinks
+before it cuts them into leaf clusters. Detailed placement moves the flops enough to shift some
+cluster boundaries, so once the tree is built and trimmed the flops inside each chain are
+gathered by their real leaf, and the hold repair runs after that. A chain keeps its flops, its
+first and last flop and its length. The figures below are for the partition, from 1.0's database
+and from a rebuild of its placement and clock tree with this order, both at the end of the cts
+stage.
+
+.. list-table:: Scan links of the partition across clock leaves (5,096 links)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - order
+     - links across leaves
+     - hold buffers
+     - scan wire, flop to flop
+   * - 1.0, serpentine over the die
+     - 3,260
+     - 6,392
+     - 10,968 um
+   * - by leaf from global placement, before the gathering
+     - 1,421
+     - not repaired
+     - 9,406 um
+   * - then gathered by leaf after the tree
+     - 438
+     - 5,525
+     - 10,030 um
+
+Most of the remaining hold buffers sit on links inside one leaf (2,978 such links take 3,221
+buffers), because the repair works to a hold margin of 20 ps and such a link keeps about 10 ps.
+The top was not rebuilt with this order. Gathering the chains of 1.0's top by leaf alone, on its
+clock tree database, takes its links across leaves from 896 to 159 of 1,614.
 
 Sizes and margins
 -----------------

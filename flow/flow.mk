@@ -96,7 +96,8 @@ flow-$(1)-final: build/$(1)/final.odb
 
 build/$(1)/cts.sum: build/$(1)/placed.odb FORCE
 	$$(call flow_sum,$$@,$(2),$$(FLOW_CTS_VARS),build/$(1)/placed.odb $(4) \
-	  flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl flow/scripts/clock_trim.tcl)
+	  flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl flow/scripts/clock_trim.tcl \
+	  flow/scripts/scan_reorder.tcl)
 
 build/$(1)/cts.odb: build/$(1)/cts.sum
 	$$(call flow_timed,$(1) cts,$(2) clean_cts >/dev/null && $(2) do-cts)

@@ -91,6 +91,7 @@ if {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) in {all macros}} {
   source flow/scripts/clock_trim.tcl
   estimate_parasitics -placement
 }
+source flow/scripts/scan_reorder.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

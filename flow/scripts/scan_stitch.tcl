@@ -1,15 +1,18 @@
-# Scan chain stitching by location after global placement
+# Scan chain stitching by clock leaf after global placement
 #
 # SCAN_CHAINS lists each chain as {clock_port scan_in_bit sink ?source?}. The chain runs from the
 # port scan_in[scan_in_bit], or from the source, a partition's scan output pin, to the sink, a scan
 # output port or a partition's scan input pin. A chain takes scan flops of its own clock domain
-# only, and chains of one domain share its flops in a serpentine order over the die. No chain ends
-# on the first stage of a synchronizer, because that stage must feed its second stage and nothing
-# else outside the chain.
+# only, and chains of one domain share its flops. No chain ends on the first stage of a
+# synchronizer, because that stage must feed its second stage and nothing else outside the chain.
+#
+# A scan link between two flops on one leaf of the clock tree needs little or no hold repair, while
+# a link across leaves sees their skew. The flops of a domain are therefore taken clock net by clock net
+# (a gate's output or the root net), and each net's flops in the order in which the tree builder
+# clusters them, so that its leaves become runs of the chain. flow/scripts/scan_reorder.tcl puts
+# the flops of each chain in order of the real leaves after the tree is built.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set band [expr {round(5.4 * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
 set buffer_in A
 set buffer_out Y
@@ -107,6 +110,54 @@ proc centre {inst} {
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Position of a point of the unit square along the curve by which the tree builder sorts the sinks
+# of a net before it cuts them into clusters (computeTheta of TritonCTS's sink clustering). Its
+# clusters are runs of this order, whatever size it settles on.
+proc curve_position {x y} {
+  # The builder recurses until the point sits on the corner (1, 1) within one double epsilon. Thirty
+  # levels already fix the position to double precision.
+  set epsilon 2.220446049250313e-16
+  set quads {}
+  while {[llength $quads] < 30 && (1.0 - $x >= $epsilon || 1.0 - $y >= $epsilon)} {
+    set east [expr {2.0 * $x >= 1.0}]
+    set north [expr {2.0 * $y >= 1.0}]
+    lappend quads [expr {$east ? ($north ? 2 : 3) : ($north ? 1 : 0)}]
+    set x [expr {2.0 * abs($x - 0.5)}]
+    set y [expr {2.0 * abs($y - 0.5)}]
+  }
+  set position 0.5
+  foreach quad [lreverse $quads] {
+    if {$quad % 2} {
+      set position [expr {1.0 - $position}]
+    }
+    set position [expr {fmod(($quad + $position) / 4.0 + 0.875, 1.0)}]
+  }
+  return $position
+}
+
+# Flops of one clock net along the curve, from their clock pins scaled to the net's bounding box
+proc curve_order {flops} {
+  set points {}
+  foreach inst $flops {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend points [list $inst $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - $x_min}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - $y_min}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set x [expr {$x_span ? double($x - $x_min) / $x_span : 0.0}]
+    set y [expr {$y_span ? double($y - $y_min) / $y_span : 0.0}]
+    lappend keyed [list [curve_position $x $y] $inst]
+  }
+  lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}
 }
 
 # scan flops by clock domain
@@ -211,14 +262,35 @@ dict for {port flops} $domains {
     error "no scan chain for the [llength $flops] scan flops on $port"
   }
 
-  # serpentine order: rows of bands, west to east and back
-  set keyed {}
+  # clock nets in turn, each along the curve and the nearest end first, from the south-west
+  set groups {}
   foreach inst $flops {
-    lassign [centre $inst] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set paths [lmap members [dict values $groups] {curve_order $members}]
+  set ordered {}
+  set here {0 0}
+  while {[llength $paths]} {
+    set best ""
+    set index 0
+    foreach path $paths {
+      foreach end {0 end} {
+        set length [distance $here [centre [lindex $path $end]]]
+        if {$best eq "" || $length < $best} {
+          lassign [list $length $index $end] best best_index best_end
+        }
+      }
+      incr index
+    }
+    set path [lindex $paths $best_index]
+    set paths [lreplace $paths $best_index $best_index]
+    if {$best_end eq "end"} {
+      set path [lreverse $path]
+    }
+    lappend ordered {*}$path
+    set here [centre [lindex $path end]]
+  }
+  utl::report "Scan flops on $port: [llength $ordered] on [dict size $groups] clock nets"
 
   set count [llength $chains]
   set total [llength $ordered]
