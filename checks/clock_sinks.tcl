@@ -17,7 +17,8 @@ proc active_edge {pin} {
 
 # Fills the caller's array (CLOCK,PIN) with the late arrival in seconds of the active edge at every
 # register and macro clock pin, less the clock's own edge time, and returns {count unclocked}: the
-# pins that some propagated clock reaches and the names of those that none does.
+# pins that some propagated clock reaches and the names of those that none does. Spare flops, whose
+# clock pins are tied, are no sinks.
 proc clock_sinks {arrival_name} {
   upvar $arrival_name arrival
   sta::worst_slack_cmd max
@@ -25,6 +26,7 @@ proc clock_sinks {arrival_name} {
   set sinks 0
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[string match $::env(SPARE_PREFIX)* [lindex [split $name /] end-1]]} continue
     set edge [active_edge $pin]
     set found 0
     if {$edge ne ""} {

@@ -136,8 +136,9 @@ def trace(database, top, blocks, netlist):
                     pending.append((output_net(inst), parity ^ 1))
         return found
 
+    spare_prefix = os.environ["SPARE_PREFIX"]
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SI") is not None
-                  and inst.getMaster().getType() != "BLOCK"}
+                  and inst.getMaster().getType() != "BLOCK" and not inst.getName().startswith(spare_prefix)}
     chains = []
     stitched = set()
     scan_inputs = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName())]
@@ -171,6 +172,8 @@ def trace(database, top, blocks, netlist):
             if item.getName() in stitched:
                 chain["problems"].append(f"loops back to {item.getName()}")
                 break
+            if item.getName().startswith(spare_prefix):
+                chain["problems"].append(f"takes in spare cell {item.getName()}")
             stitched.add(item.getName())
             chain["length"] += 1
             chain["domains"].append(clock_port(item.findITerm("CLK")))
@@ -351,6 +354,8 @@ def main():
     if arguments.trace:
         trace_main(arguments)
 
+    if not os.environ.get("SPARE_PREFIX"):
+        raise CheckError("SPARE_PREFIX, the name prefix of the spare cells, is not set")
     work = arguments.work or os.path.join("build", "checks", f"scan_{arguments.top}")
     os.makedirs(work, exist_ok=True)
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))

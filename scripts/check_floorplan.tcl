@@ -511,8 +511,16 @@ proc sink_net {block sink} {
   return [$bterm getNet]
 }
 
+# spare cells go by their name prefix, and no chain takes them
+set spare_prefix [expr {[info exists settings(SPARE_PREFIX)] ? $settings(SPARE_PREFIX) : ""}]
+proc is_spare {inst} {
+  global spare_prefix
+  expr {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]}
+}
+
 set scan_flops {}
 foreach inst $cells {
+  if {[is_spare $inst]} continue
   if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
     dict set scan_flops $inst [clock_port [$inst findITerm CLK]]
   }
@@ -548,6 +556,10 @@ foreach chain $targets($level,chains) {
     }
     dict set stitched $inst $bit
     lappend members $inst
+    if {[is_spare $inst]} {
+      lappend problems "chain $bit: spare cell [$inst getName] in the chain"
+      break
+    }
     if {[$inst findITerm SI] eq "NULL"} {
       lappend problems "chain $bit: [$inst getName] is no scan flop"
       break
@@ -588,6 +600,66 @@ if {$configured != [llength $targets($level,chains)]} {
   lappend problems "SCAN_CHAINS lists $configured chains, not [llength $targets($level,chains)]"
 }
 verdict scan_chains $problems "[llength $targets($level,chains)] chains over [dict size $scan_flops] scan flops, [dict size $first_stages] synchronizer first stages"
+
+# Spare cells: fixed, the logic and ties dont_touch and the flops not, since a dont_touch
+# register stops the clock tree builder. Every input is on a spare tie cell that feeds spares
+# alone, every other output is open, and the area is within 20% of the setting.
+set problems {}
+set spares {}
+foreach inst $cells {
+  if {[is_spare $inst]} {
+    lappend spares $inst
+  }
+}
+set spare_area 0.0
+set spare_ties 0
+if {$spare_prefix eq "" || ![info exists settings(SPARE_AREA)]} {
+  lappend problems "SPARE_PREFIX or SPARE_AREA missing from the flow settings"
+} elseif {[llength $spares] == 0} {
+  lappend problems "no cell named $spare_prefix*"
+}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set tie [string match TIELO* [$master getName]]
+  incr spare_ties $tie
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend problems "$name is [$inst getPlacementStatus], not FIRM"
+  }
+  if {[$master isSequential] && [$inst isDoNotTouch]} {
+    lappend problems "$name is a dont_touch register"
+  } elseif {![$master isSequential] && ![$inst isDoNotTouch]} {
+    lappend problems "$name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$tie} {
+      foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        if {![is_spare [$load getInst]]} {
+          lappend problems "$pin drives [[$load getInst] getName], no spare cell"
+        }
+      }
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        lappend problems "$pin drives a port"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || ![is_spare [$driver getInst]] || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend problems "$pin is not on a spare tie cell"
+      }
+    } elseif {$net ne "NULL"} {
+      lappend problems "$pin drives [$net getName]"
+    }
+  }
+}
+if {[info exists settings(SPARE_AREA)] && abs($spare_area - $settings(SPARE_AREA)) > 0.2 * $settings(SPARE_AREA)} {
+  lappend problems [format "%.1f um2 of spare cells, not within 20%% of %s" $spare_area $settings(SPARE_AREA)]
+}
+verdict spare_cells $problems [format "%d spare cells in %d clusters, %.1f um2, fixed and tied off" \
+  [llength $spares] $spare_ties $spare_area]
 
 # macro placement
 set problems {}
@@ -718,14 +790,20 @@ foreach sdc $::env(CHECK_SDC) {
   check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks > $report
   # OpenSTA counts an endpoint that only a maximum delay bounds, such as a partition's raw reset
   # pin with its arrival unclocked, as unconstrained. Such a pin passes once a path to it is seen
-  # with a required time.
+  # with a required time. A spare flop's tied clock pin counts as unclocked too, and is left to the
+  # spare cell check.
   set channel [open $report]
   set kind ""
   set bounded 0
+  set spare_clocks 0
   foreach line [split [read $channel] "\n"] {
     set line [string trim $line]
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
     if {$line eq "" || $line in $released} continue
+    if {$kind eq "unclocked register/latch pins" && $spare_prefix ne "" && [string match $spare_prefix*/CLK $line]} {
+      incr spare_clocks
+      continue
+    }
     if {$kind eq "unconstrained endpoints" && [string match */* $line]} {
       set paths [find_timing_paths -path_delay max -to [checked_get_pins [list $line]]]
       if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e6} {
@@ -738,6 +816,9 @@ foreach sdc $::env(CHECK_SDC) {
   close $channel
   if {$bounded} {
     puts "  $bounded endpoints bounded by a maximum delay alone"
+  }
+  if {$spare_clocks} {
+    puts "  $spare_clocks spare flop clock pins tied off, not judged"
   }
 
   # check_setup passes an output whose delay was taken away, so every output needs a path with a

@@ -46,3 +46,6 @@ export PRE_GLOBAL_PLACE_TCL = flow/scripts/chn_part_channels.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 export SCAN_CHAINS = {lane_clk 0 scan_out[0]} {core_clk 1 scan_out[1]} {core_clk 2 scan_out[2]} {core_clk 3 scan_out[3]}
+
+# spare cells: 1% of the 5,442 um2 of standard cells in release 1.0
+export SPARE_AREA = 54.4

@@ -56,6 +56,8 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/degu_chn_channels.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
+# spare cells: 1% of the 1,259 um2 of the top's own standard cells in release 1.0
+export SPARE_AREA = 12.6
 # Each lane port register chain trails its partition's lane chain, so the partition's scan inputs
 # stay wired as in the RTL and scan rewires top ports alone.
 export SCAN_CHAINS = {lane0_clk 0 scan_out[0] u_part0/scan_out[0]} {lane1_clk 4 scan_out[4] u_part1/scan_out[0]} \

@@ -109,11 +109,12 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# scan flops by clock domain
+# scan flops by clock domain, spare cells aside
 set domains {}
 set domain_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   dict lappend domains $port $inst
   dict set domain_of $inst $port
