@@ -383,10 +383,11 @@ be seen before the count reaches 1017, about 0.9 us after the strobe, for R to s
 Scan
 ----
 
-Every flop except the first two flops of each reset synchronizer is a scan flop. In scan shift
-every clock runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, every clock gate is
-transparent and every reset synchronizer is bypassed. Chains never mix clock domains. The block
-has 19 chains with 22,021 flops, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Every flop except the first two flops of each reset synchronizer and the spare flops is a scan
+flop. In scan shift every clock runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, every
+clock gate is transparent and every reset synchronizer is bypassed. Chains never mix clock
+domains. The block has 19 chains with 22,021 flops, and chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``.
 
 .. list-table:: Scan chains of the placed top (r14)
    :header-rows: 1
@@ -421,3 +422,37 @@ has 19 chains with 22,021 flops, and chain ``k`` runs from ``scan_in[k]`` to ``s
 The lane port registers trail each partition's lane chain, so that the partition's scan inputs
 stay wired as in RTL and layout rewires only the top's ``scan_out[4p]``. The SRAM contents are not
 kept through a scan shift.
+
+Spare cells
+-----------
+
+Each level holds clusters of spare cells for metal-only fixes, about 1% of its standard-cell area.
+A cluster has two each of inverters, buffers, NAND2, NOR2 and non-scan flops, one AOI21, OAI21,
+XOR2 and AO22 (the 2:1 mux), and a TIELO cell that holds every input of the cluster low, the flops'
+clock and data included. Every output is open. The spares are fixed in place, belong to no scan
+chain and no clock tree, and are named ``spare_NN_KIND``, so a flat netlist shows the partitions'
+as ``u_partN/spare_NN_KIND``.
+
+.. list-table:: Spare cells in the block
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - where
+     - clusters
+     - cells
+     - area
+   * - each partition copy
+     - 31
+     - 465
+     - 54.2 um^2
+   * - top
+     - 7
+     - 105
+     - 12.2 um^2
+   * - block
+     - 131
+     - 1,965
+     - 229.2 um^2
+
+OpenSTA's ``check_setup`` lists the spare flops' tied clock pins as unclocked register pins, so a
+chip-level check built on it should leave out the pins that match ``*spare_*/CLK``.

@@ -1248,6 +1248,100 @@ IR analysis each two-port macro counts 1.8 mW and each single-port macro 1.2 mW 
 its Liberty states. The IR figures are estimates, because the SRAM views exist for the typical
 corner only. SLVT cells may be at most 25% of the cells.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a logic fix after tape-out can be made in metal alone. They
+take about 1% of each level's standard-cell area in release 1.0 and come in identical clusters of
+15 cells (1.75 um^2, three rows of at most 2.2 um). The logic uses RVT like most of the design's
+logic, and the flops LVT like every register. The library has no 2:1 mux, so an AO22 with a spare
+inverter on its select serves as one.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inverter
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - buffer or repeater
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - gating
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - complex gates
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compare, parity
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 mux
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - register, no scan
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the cluster low, the flops' clock and data included
+
+.. list-table:: Spare cells per level
+   :header-rows: 1
+   :widths: 16 22 14 12 12 12 12
+
+   * - level
+     - standard cells in 1.0
+     - ``SPARE_AREA``
+     - clusters
+     - cells
+     - area
+     - nearest clusters
+   * - ``chn_part``
+     - 5,442 um^2
+     - 54.4 um^2
+     - 31
+     - 465
+     - 54.2 um^2
+     - 10.5 um
+   * - ``degu_chn``
+     - 1,259 um^2
+     - 12.6 um^2
+     - 7
+     - 105
+     - 12.2 um^2
+     - 78.9 um
+
+``flow/scripts/spare_cells.tcl`` adds the clusters after global placement, once the scan chains
+are stitched. A cluster may stand wherever its box, with 1 um and one row of margin, lies wholly on
+rows and at least 3 um beyond the halo of every macro and partition, which keeps it out of the
+pin access in front of an SRAM. Over these places the script spreads the clusters by Lloyd's
+iteration, so each one serves an equal share of the standard-cell area. At the top that puts four
+in the east column, one in the lane strip and two in the channels between partitions. Detailed
+placement legalizes them, which moved them by 1.9 um at most in the partition, and the detail
+placement hook then fixes them (FIRM), so that neither the tree nor repair nor an ECO moves them.
+The partition's figures come from its place stage at commit 4fb556a, and the top's from the
+script run on the placed top of release 1.0 and legalized there (0.65 um at most).
+
+Every output is left open. The logic and the tie are dont_touch, so that repair neither removes
+nor resizes them. The flops are not, because the tree builder stops on a dont_touch register, and
+with their clock pins tied no tree takes them. The cells are named ``spare_NN_KIND`` after their
+cluster (``spare_07_nand1``, ``spare_07_flop0``, tie ``spare_07_tie`` on net ``spare_07_low``),
+and the scan stitch and both scan checks leave them out by that prefix. The floorplan check fails a
+spare that is not FIRM, logic or a tie without dont_touch, a flop with it, an input that is not on a
+spare tie, a tie that drives anything else, a connected output, and a total area more than 20% off
+``SPARE_AREA``.
+
+OpenSTA's ``check_setup`` counts the tied clock pins of the spare flops as unclocked register
+pins (62 in the partition, 14 at the top), so the floorplan check, which reads it, leaves them out
+by name. Sign-off's constrained check does not count them: its early run on the partition's global
+placement found no register clock pin without a clock. Structure, equiv and crossings passed on
+the placed partition and on the placed top with spares, none of them naming a spare, so the
+sign-off configurations list none.
+
 Coefficient broadcast
 ---------------------
 

@@ -7,6 +7,9 @@ synth = "build/chn_part/synth.v"
 odb = "build/chn_part/final.odb"
 gds = "build/chn_part/final.gds"
 
+# The spare cells (spare_*) need no [[allow]]: with their inputs tied and their outputs open,
+# structure, equiv, crossings and constrained take them as they are (plan, Spare cells).
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chn_part/func.sdc"]

@@ -7,3 +7,6 @@ patience = 4
 synth = "build/degu_chn/synth.v"
 odb = "build/degu_chn/final.odb"
 gds = "build/degu_chn/final.gds"
+
+# The spare cells (spare_*) need no [[allow]]: with their inputs tied and their outputs open,
+# structure, equiv, crossings and constrained take them as they are (plan, Spare cells).
