@@ -8,6 +8,9 @@ synth = "build/degu_chn/synth.v"
 odb = "build/degu_chn/final.odb"
 gds = "build/degu_chn/final.gds"
 
+# The spare cells (spare_*) need no [[allow]]: with their inputs tied and their outputs open,
+# structure, equiv, crossings and constrained take them as they are (plan, Spare cells).
+
 # Layout goals of release 1.2. Hold must reach +5 ps. Setup may give up at most 7 ps of release
 # 1.0's +61.9 ps, and power and cell area must not rise above release 1.0's.
 [[goal]]

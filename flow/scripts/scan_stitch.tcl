@@ -160,11 +160,12 @@ proc curve_order {flops} {
   lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}
 }
 
-# scan flops by clock domain
+# scan flops by clock domain, spare cells aside
 set domains {}
 set domain_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   dict lappend domains $port $inst
   dict set domain_of $inst $port
