@@ -205,12 +205,13 @@ $(addprefix signoff-release-,$(RELEASE_CONFIGS)): signoff-release-%:
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$*_release >$(BUILD)/signoff/$*_release.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff/$*_release.log; exit $$status
 
+# SIGNOFF_FLAGS=--record writes a release candidate's figures into runs/signoff.csv
 .PHONY: signoff-chn_part signoff-degu_chn
 signoff-chn_part:
-	signoff run signoff/chn_part.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/chn_part
+	signoff run signoff/chn_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/chn_part
 
 signoff-degu_chn:
-	signoff run signoff/degu_chn.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn
+	signoff run signoff/degu_chn.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
