@@ -231,7 +231,7 @@ proc nets_over {box block changed} {
 # access point, where held wires cover the pins of a new or moved cell. The untouched nets with
 # wires over that cell lose their wires, are listed as rerouted for access, and the router runs
 # again.
-proc route_changed {block changed_name route_args} {
+proc route_changed {block changed_name route_args drc_report} {
   upvar $changed_name changed
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
@@ -241,13 +241,38 @@ proc route_changed {block changed_name route_args} {
       in [expr {[clock seconds] - $start}] s"
     set start [clock seconds]
     utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
+    set failed [catch {detailed_route {*}$route_args -output_drc $drc_report} message]
     set log [utl::teeStringEnd]
     release_nets $held
     add_time detailed_route $start
     utl::report "ECO: detailed route [expr {[clock seconds] - $start}] s"
     if {!$failed} {
-      break
+      set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+      if {$violations ne "" && $violations == 0} {
+        break
+      }
+      if {$violations eq "" || $attempt == 3} {
+        error "ECO: detailed route left '$violations' violations"
+      }
+      # A marker between a changed net and a held one stays, since the held wire cannot move: both
+      # nets of every marker lose their wires and route again.
+      set report [open $drc_report]
+      set markers [regexp -all -inline {net:(\S+)} [read $report]]
+      close $report
+      foreach {match name} $markers {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {![dict exists $changed $name]} {
+          dict set changed $name marker
+          utl::report "ECO: $name meets a changed net in a marker and is routed again"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      continue
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {$pins eq "" || $attempt == 3} {
@@ -261,10 +286,6 @@ proc route_changed {block changed_name route_args} {
         utl::report "ECO: $pin has no access point, [$net getName] is routed again"
       }
     }
-  }
-  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
-  if {$violations eq "" || $violations != 0} {
-    error "ECO: detailed route left '$violations' violations"
   }
 }
 
@@ -327,14 +348,14 @@ add_time global_route $start
 
 # detailed route, then antennas as in the flow's own detailed route
 set_thread_count $::env(NUM_CORES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-route_changed $block changed $route_args
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+route_changed $block changed $route_args $drc_report
 set iterations 0
 while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   mark_changed $block $route_nets changed
-  route_changed $block changed $route_args
+  route_changed $block changed $route_args $drc_report
   incr iterations
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
@@ -399,7 +420,7 @@ set out [open $eco_dir/eco_nets.txt w]
 puts $out "ECO $::env(DESIGN_NAME): [file tail $::env(ECO_SCRIPT)] on 5_route.odb"
 puts $out "cells new or changed: [llength $eco_cells]"
 puts $out "nets: [dict size $route_nets] before, [dict size $eco_nets] after"
-foreach reason {new pins wire removed access} {
+foreach reason {new pins wire removed access marker} {
   puts $out "changed set, $reason: [llength [lsearch -all [dict values $changed] $reason]]"
 }
 puts $out "nets outside the changed set whose routing changed: [llength $outside]"
