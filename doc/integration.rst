@@ -43,25 +43,22 @@ LEVEL = ``degu_chn`` (the block the chip places) and ``chn_part`` (the partition
    * - ``LEVEL.pins.txt``
      - placed pins with edge, layer and centre
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 mends the top's register port by a functional ECO on release 1.0's routed layout
-(interface, AHB-Lite port). The pins, their order, the outline, the placement of every 1.0 cell
-that the ECO keeps and the clock tree stay those of 1.0, which the ECO's sign-off checks, so
-nothing changes at the pins or in the chip floorplan. The partition and its views are unchanged.
+Release 1.2 lays out both levels again from the RTL of release 1.1, with the same outlines, pins,
+pin order and pin positions, so nothing changes at the pins or in the chip floorplan. The new
+layout carries far fewer hold buffers, a scan order that follows the clock leaves and spare cells
+for metal-only changes (Spare cells below). ``make`` writes the views of both levels into
+build/handoff/LEVEL/ as in the table above, and they replace every earlier view, those of the
+1.1 ECO included. The hand-off pin tables equal those of release 1.0.
 
-``make`` writes the ECO's views into build/handoff/degu_chn_eco/, with the same file names as
-1.0's top views in the table above. They replace build/handoff/degu_chn/, and the partition's
-views stay those of build/handoff/chn_part/. The port budgets and the clock report come from the
-ECO's database.
-
-Software sees three differences. A core-side access that ends with ERROR has had no effect, so it
-can be repeated as it is. One that ends with OKAY has taken effect unless a core reset met it,
-and reading a setting back shows whether one did. A high ``EQ_COEF`` write that meets a core
-reset may or may not store its word, whatever the response, so software writes the equalizer
-coefficients again after every core reset. The first core-side access after ``hresetn`` still
-waits for the settle count.
+Software sees the register port of release 1.1. A core-side access that ends with ERROR has had
+no effect, so it can be repeated as it is. One that ends with OKAY has taken effect unless a core
+reset met it, and reading a setting back shows whether one did. A high ``EQ_COEF`` write that
+meets a core reset may or may not store its word, whatever the response, so software writes the
+equalizer coefficients again after every core reset. The first core-side access after
+``hresetn`` still waits for the settle count.
 
 Placing the block
 -----------------

@@ -1,5 +1,6 @@
 # Bad database for checks/slvt_utilization.py: a third of the logic cells swapped to their SLVT
-# twins and the core cut to 72% of its height, so both the SLVT share and the utilization fail.
+# twins (dont_touch cells such as the spares keep theirs) and the core cut to 72% of its height,
+# so both the SLVT share and the utilization fail.
 # Run as: openroad -python -no_splash tests/cases/checks_slvt_overfull.py GOOD_DB BAD_DB
 
 import sys
@@ -14,7 +15,7 @@ swapped = 0
 for index, inst in enumerate(block.getInsts()):
     master = inst.getMaster()
     name = master.getName()
-    if master.getType() != "CORE" or not name.endswith(("_R", "_L")) or index % 3:
+    if master.getType() != "CORE" or not name.endswith(("_R", "_L")) or index % 3 or inst.isDoNotTouch():
         continue
     twin = db.findMaster(name.rsplit("_", 1)[0] + "_SL")
     if twin and inst.swapMaster(twin):

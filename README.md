@@ -233,7 +233,7 @@ The project's own checks, each seen to fail on its bad input:
 | no control output unknown after reset (Icarus, four-state) | `checks-xcheck` | a reset synchronizer stuck, tests/cases/checks_reset_sync_stuck.sv |
 | SLVT share and utilization | `checks-slvt`, `checks-slvt-degu_chn` | an overfull, all-SLVT copy, tests/cases/checks_slvt_overfull.py |
 | scan shift through every chain | `checks-scan`, `checks-scan-degu_chn` | broken and mixed chains, tests/cases/checks_scan_faults.py |
-| flat timing across the hierarchy | 0 | every mode at SS and FF passes; worst setup +29.9 ps, worst hold +1.4 ps at `align_strobe` (+0.7 ps at a partition SRAM input in r24) | `make checks-flat`, r25 |
+| flat timing across the hierarchy | `checks-flat` | a partition SPEF without a Gray bit's net or missing altogether, and detours of 40, 300 and 600 fF on a Gray bit, a partition input and a partition clock pin, tests/cases/checks_flat_spef_edit.py |
 | core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
