@@ -247,32 +247,7 @@ proc route_changed {block changed_name route_args drc_report} {
     add_time detailed_route $start
     utl::report "ECO: detailed route [expr {[clock seconds] - $start}] s"
     if {!$failed} {
-      set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
-      if {$violations ne "" && $violations == 0} {
-        break
-      }
-      if {$violations eq "" || $attempt == 3} {
-        error "ECO: detailed route left '$violations' violations"
-      }
-      # A marker between a changed net and a held one stays, since the held wire cannot move: both
-      # nets of every marker lose their wires and route again.
-      set report [open $drc_report]
-      set markers [regexp -all -inline {net:(\S+)} [read $report]]
-      close $report
-      foreach {match name} $markers {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        if {![dict exists $changed $name]} {
-          dict set changed $name marker
-          utl::report "ECO: $name meets a changed net in a marker and is routed again"
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      continue
+      break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {$pins eq "" || $attempt == 3} {
@@ -287,6 +262,71 @@ proc route_changed {block changed_name route_args drc_report} {
       }
     }
   }
+  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+  if {$violations eq "" || $violations != 0} {
+    set report [open $drc_report]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    error "ECO: detailed route left '$violations' violations, between [join $nets { }]"
+  }
+}
+
+# Held wires on the lowest layers over a new or moved cell leave the router little room for its
+# pins, and a marker between a held wire and a changed net stays, since the held wire cannot move.
+# Such wires route again with the changed nets. Cells are bucketed on a grid of 2 um.
+proc free_low_wires {block cells halo layers changed_name} {
+  upvar $changed_name changed
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  set buckets {}
+  foreach name $cells {
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x_min y_min x_max y_max
+    for {set x [expr {$x_min / $step}]} {$x <= $x_max / $step} {incr x} {
+      for {set y [expr {$y_min / $step}]} {$y <= $y_max / $step} {incr y} {
+        dict lappend buckets "$x $y" $area
+      }
+    }
+  }
+  set freed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set hit 0
+    foreach shape [wire_shapes $wire] {
+      lassign $shape x_min y_min x_max y_max layer
+      if {[$layer getName] ni $layers} {
+        continue
+      }
+      for {set x [expr {$x_min / $step}]} {$x <= $x_max / $step && !$hit} {incr x} {
+        for {set y [expr {$y_min / $step}]} {$y <= $y_max / $step && !$hit} {incr y} {
+          if {![dict exists $buckets "$x $y"]} {
+            continue
+          }
+          foreach area [dict get $buckets "$x $y"] {
+            lassign $area a_x_min a_y_min a_x_max a_y_max
+            if {$x_min < $a_x_max && $x_max > $a_x_min && $y_min < $a_y_max && $y_max > $a_y_min} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      dict set changed [$net getName] room
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  return $freed
 }
 
 # time of each step, for the stage's last line
@@ -348,6 +388,10 @@ add_time global_route $start
 
 # detailed route, then antennas as in the flow's own detailed route
 set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+set freed [free_low_wires $block $eco_cells 0.5 {M1 M2} changed]
+utl::report "ECO: $freed held nets with wires on M1 or M2 beside the new cells route again,\
+  found in [expr {[clock seconds] - $start}] s"
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 route_changed $block changed $route_args $drc_report
@@ -420,7 +464,7 @@ set out [open $eco_dir/eco_nets.txt w]
 puts $out "ECO $::env(DESIGN_NAME): [file tail $::env(ECO_SCRIPT)] on 5_route.odb"
 puts $out "cells new or changed: [llength $eco_cells]"
 puts $out "nets: [dict size $route_nets] before, [dict size $eco_nets] after"
-foreach reason {new pins wire removed access marker} {
+foreach reason {new pins wire room removed access} {
   puts $out "changed set, $reason: [llength [lsearch -all [dict values $changed] $reason]]"
 }
 puts $out "nets outside the changed set whose routing changed: [llength $outside]"
