@@ -56,6 +56,9 @@ MACRO_HALO = 2
 # long nets out of the top's register bank read 0.41 ns after routing against 0.32.
 export HOLD_SLACK_MARGIN = 8
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The routed repair is part of each level's own layout, so the router may move other wires round
+# the new cells (see flow/scripts/eco.tcl).
+export ECO_HOLD_WIRES = 0
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -58,7 +58,7 @@ FLOW_GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT FAS
 FLOW_ROUTE_VARS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT \
   PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
 FLOW_ECO_VARS = LIB_FILES CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES RCX_RULES CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
-  HOLD_ROUTED_MARGIN HOLD_DELAY_CELLS \
+  HOLD_ROUTED_MARGIN HOLD_DELAY_CELLS ECO_HOLD_WIRES \
   DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 FLOW_GRT_HOOKS_degu_chn = flow/scripts/clock_reach.tcl
 FLOW_FINAL_VARS = FILL_CONFIG RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
@@ -348,7 +348,7 @@ flow-eco-case: $(FLOW_PART)/route.odb
 	@rm -rf $(FLOW_PART)/eco_case && mkdir -p $(FLOW_PART)/eco_case
 	cp $(FLOW_PART)/route.odb $(FLOW_PART_RESULTS)/5_route.odb
 	@if $(FLOW_PART_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_case \
-	    ECO_SCRIPT=tests/cases/eco_stray_patch.tcl ECO_DIR=$(FLOW_PART)/eco_case >$(FLOW_PART)/eco_case/eco.log 2>&1; then \
+	    ECO_SCRIPT=tests/cases/eco_stray_patch.tcl ECO_DIR=$(FLOW_PART)/eco_case ECO_HOLD_WIRES=1 >$(FLOW_PART)/eco_case/eco.log 2>&1; then \
 	  echo "case eco_stray_patch: the ECO passed (see $(FLOW_PART)/eco_case/eco.log)"; exit 1; \
 	elif grep -q "nets outside the changed set changed their routing" $(FLOW_PART)/eco_case/eco.log \
 	    && grep -q " outside .* CHANGED$$" $(FLOW_PART)/eco_case/eco_nets.txt; then \

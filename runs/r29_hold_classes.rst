@@ -1,12 +1,13 @@
-r29: why the 1.0 levels carry their hold buffers (draft)
-==========================================================
+r29: why the 1.0 levels carry their hold buffers
+================================================
 
 Release 1.0 carries 6,492 hold buffers in each partition copy and 2,208 in the top, 28,176 on
 the chip. They come from the flow's hold repair at 20 ps margin: 6,392 after the clock tree and 94
 at global route in the partition (2,170 and 38 in the top), as the repair logs report, plus the six
 ``eco_hold_wdata_*`` buffers of the partition's routed-database ECO. The resizer names its buffers
 ``holdN``. Every figure below is from the reference 1.0 databases in
-``/var/cache/degu/ref_1v0`` and that build's sign-off outputs, read at FF by
+a copy of r28's build folder (release 1.0 rebuilt, equal to r25 by its stage sums) and that
+build's sign-off outputs, read at FF by
 ``make hold-classes`` (commands at the end).
 
 Each hold buffer is traced forward through buffers and logic to the endpoints it reaches, and

@@ -236,7 +236,7 @@ proc route_changed {block changed_name route_args drc_report} {
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
     clear_access_points $block
-    set held [hold_nets $block $changed]
+    set held [expr {$::eco_hold_wires ? [hold_nets $block $changed] : {}}]
     utl::report "ECO: routing [dict size $changed] nets, [expr {[llength $held] / 3}] held\
       in [expr {[clock seconds] - $start}] s"
     set start [clock seconds]
@@ -335,6 +335,11 @@ proc add_time {step start} {
   dict incr ::step_seconds $step [expr {[clock seconds] - $start}]
 }
 
+# ECO_HOLD_WIRES = 0, for a repair that is part of the level's own layout rather than a change to
+# a finished one, lets the router move other nets' wires where it needs room. The router's own
+# checks then cover every shape it draws, which it skips between a changed net and a held one.
+set eco_hold_wires [expr {[info exists ::env(ECO_HOLD_WIRES)] ? $::env(ECO_HOLD_WIRES) : 1}]
+
 # routed database
 set start [clock seconds]
 set route_nets [snapshot $block]
@@ -388,10 +393,12 @@ add_time global_route $start
 
 # detailed route, then antennas as in the flow's own detailed route
 set_thread_count $::env(NUM_CORES)
-set start [clock seconds]
-set freed [free_low_wires $block $eco_cells 0.5 {M1 M2} changed]
-utl::report "ECO: $freed held nets with wires on M1 or M2 beside the new cells route again,\
-  found in [expr {[clock seconds] - $start}] s"
+if {$eco_hold_wires} {
+  set start [clock seconds]
+  set freed [free_low_wires $block $eco_cells 0.5 {M1 M2} changed]
+  utl::report "ECO: $freed held nets with wires on M1 or M2 beside the new cells route again,\
+    found in [expr {[clock seconds] - $start}] s"
+}
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 route_changed $block changed $route_args $drc_report
@@ -476,7 +483,9 @@ foreach row [lsort -index 0 $rows] {
 }
 close $out
 
-if {$outside ne ""} {
+if {$outside ne "" && !$eco_hold_wires} {
+  utl::report "ECO: [llength $outside] nets outside the changed set were moved by the router"
+} elseif {$outside ne ""} {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
   error "ECO: [llength $outside] nets outside the changed set changed their routing:\
     [lrange $outside 0 9]"
