@@ -300,15 +300,16 @@ $(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.sum
 	$(call flow_timed,degu_chn floorplan,$(FLOW_TOP_ORFS) clean_floorplan >/dev/null && $(FLOW_TOP_ORFS) do-floorplan)
 	cp $(FLOW_TOP_RESULTS)/2_floorplan.odb $@
 
+# The top's placement and tree read the partition's timing views, so their content counts there.
 $(FLOW_TOP)/place.sum: $(FLOW_TOP)/floorplan.odb FORCE
 	$(call flow_sum,$@,$(FLOW_TOP_ORFS),$(FLOW_PLACE_VARS),$(FLOW_TOP)/floorplan.odb \
-	  flow/scripts/degu_chn_channels.tcl $(FLOW_HOOKS))
+	  flow/scripts/degu_chn_channels.tcl $(FLOW_HOOKS) $(FLOW_ABSTRACT))
 
 $(FLOW_TOP)/placed.odb: $(FLOW_TOP)/place.sum
 	$(call flow_timed,degu_chn place,$(FLOW_TOP_ORFS) clean_place >/dev/null && $(FLOW_TOP_ORFS) do-place)
 	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
 
-$(eval $(call flow_back_end,degu_chn,$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULTS),$(FLOW_TOP_SDC),$(FLOW_PART)/final.gds))
+$(eval $(call flow_back_end,degu_chn,$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULTS),$(FLOW_TOP_SDC) $(FLOW_ABSTRACT),$(FLOW_PART)/final.gds))
 
 # top views for integration, from the routed top
 .PHONY: flow-degu_chn-abstract
