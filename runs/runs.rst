@@ -297,3 +297,23 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations
      - 2169 nets rerouted, cells added 838
      - r28_release_1_1_signoff.rst
+   * - r29
+     - chn_part, degu_chn
+     - 1.0 hold buffers by class and cause (analysis)
+     - -
+     - -
+     - +4.0 / +1.4 (1.0)
+     - -
+     - -
+     - 6,492 / 2,208 hold buffers
+     - r29_hold_classes.rst
+   * - r30
+     - chn_part
+     - 1.2 candidate: sign-off PASS (28); top built, not signed off
+     - +33.2 (sign-off, SS)
+     - 0
+     - +7.5 sign-off
+     - 0
+     - 0 router violations
+     - 5,123.8 um2, 34,209 cells, 999 hold cells
+     - r30_release_1_2_candidate.rst

@@ -10,14 +10,14 @@ chn_part,core_area_um2,11203.9
 chn_part,die_area_um2,11703.5
 chn_part,excepted_endpoints,738
 chn_part,exceptions,14
-chn_part,hold_slack_ns,0.007599
+chn_part,hold_slack_ns,0.007471
 chn_part,max_delays_ns,0.8
 chn_part,period_ns,0.88889
-chn_part,power_mw,20.8659
-chn_part,setup_slack_ns,0.032166
+chn_part,power_mw,20.8657
+chn_part,setup_slack_ns,0.033174
 chn_part,synth_cells,32226
 chn_part,timed_endpoints,21328
-chn_part,wire_length_um,149253
+chn_part,wire_length_um,149102
 degu_chn,bench_align_latency_cycles,751
 degu_chn,bench_channel_samples_per_kcycle,2000
 degu_chn,bench_deskew_latency_cycles,752
