@@ -164,6 +164,30 @@ Targets of the top in both releases (1.0 from r25; 1.1 from ECO build w31, r28):
 | SLVT share | 25% | 9.8% | 9.8% | `make checks-slvt-degu_chn`, `eco-checks-slvt-degu_chn` |
 | scan shift through every chain | pass | 19 chains, 22,021 flops | 19 chains, 22,020 flops (`idle_seen` removed and its chain stitched round it; the 14 new registers join no chain) | `make checks-scan-degu_chn`, `eco-checks-scan-degu_chn` |
 
+## Release 1.2
+
+Release 1.2 lays out both levels again from the RTL of release 1.1 (rtl/ and tb/ now hold it),
+with nothing changed at the pins. Hold is repaired to 8 ps before routing and again on the
+extracted routed level (`flow/scripts/hold_repair.tcl`, run as the ECO stage), scan chains follow
+the clock leaves, and both levels carry spare cells (plan, Hold repair, Scan and Spare cells).
+Release 1.0 is built by commit ceda9ea and release 1.1 by commit 202e384, and their records
+stand. The 1.1 ECO build has left make and CI.
+
+Status: not signed off. The first candidate (r30, commit 7a81868) signed off the partition with
+`--record` (`SIGNOFF PASS chn_part: 28 passed`; setup +33.2 ps, hold +7.5 ps, 20.87 mW,
+5,123.8 um^2, 34,209 routed cells with 999 hold cells against 6,492). The top was built once
+(181 hold cells against 2,208, 7,827 routed cells) but neither signed off nor checked, and the
+clean `make signoff` and `--release` runs have not been made.
+
+| target | 1.0 | 1.1 | 1.2 (r30) |
+|---|---|---|---|
+| partition hold cells | 6,492 | 6,492 | 999 |
+| top hold cells | 2,208 | 2,208 and the ECO's | 181 (not signed off) |
+| routed cells of all levels | 166,552 | 166,759 | about 144,663 |
+| partition setup / hold (sign-off) | +29.9 / +4.0 ps | same | +33.2 / +7.5 ps |
+| top setup / hold (sign-off) | +61.9 / +1.4 ps | +61.9 / +2.8 ps | not run |
+| partition power, cell area | 21.16 mW, 5,441.6 um^2 | same | 20.87 mW, 5,123.8 um^2 |
+
 ## Building and testing
 
 The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
