@@ -1572,6 +1572,16 @@ at the worst SRAM output at SS. We keep the SRAM clock pins on the register tree
 give each input the fewest cells that reach its hold, which the delay cells allow. In release 1.0
 the 281 SRAM inputs with hold buffers carried 1,103 buffers in the partition.
 
+The top's ECO stage also reads input slew on the same extracted parasitics (``flow/degu_chn/eco.tcl``).
+The top's edge nets run up to 110 um from one driver to the partitions' pins, and the placement
+estimate reads them short: in the first routed top of release 1.2 (r31) one INVx2 drove two
+buffer inputs at 320.5 and 320.3 ps at SS, over the cells' max_transition of 320 ps, against a
+flow margin of 20% that had been met on the estimate. Every input over 288 ps (the limit less
+10%) gets its driver raised to the next drive of the same function and threshold voltage, so the
+cell keeps its place and only its own nets route again. Inputs driven by a partition's output
+cannot be raised from the top and are reported; they stop the stage only over the limit itself.
+The partition's routed inputs met the limit in sign-off (r30) and have no such step.
+
 Sizes and margins
 -----------------
 

@@ -26,19 +26,19 @@ degu_chn,bench_idle_to_ns,3703
 degu_chn,bench_release_to_output_cycles,687
 degu_chn,bench_steady_from_ns,11801
 degu_chn,bench_steady_to_ns,14760
-degu_chn,cell_area_um2,1157.59
+degu_chn,cell_area_um2,1157.61
 degu_chn,core_area_um2,72216.1
 degu_chn,die_area_um2,73442.2
 degu_chn,excepted_endpoints,1102
 degu_chn,exceptions,16
-degu_chn,hold_slack_ns,0.007959
+degu_chn,hold_slack_ns,0.007938
 degu_chn,max_delays_ns,0.8
 degu_chn,period_ns,0.88889
 degu_chn,power_mw,90.7174
-degu_chn,setup_slack_ns,0.059957
+degu_chn,setup_slack_ns,0.059885
 degu_chn,synth_cells,6125
 degu_chn,timed_endpoints,9131
-degu_chn,wire_length_um,146363
+degu_chn,wire_length_um,146360
 degu_chn-eco,bench_align_latency_cycles,751
 degu_chn-eco,bench_channel_samples_per_kcycle,2000
 degu_chn-eco,bench_deskew_latency_cycles,752
