@@ -399,3 +399,59 @@ run on the patched RTL. Bench runs here are those of the ECO configuration
      - The request registers towards the core load only at a launch, which waits for the settle
        count. The address phase goes into a bus-side copy.
      - ``make proofs`` (register_port), whose first run on the patched RTL showed it
+
+Release 1.2: the new base layout
+--------------------------------
+
+Release 1.2 lays out both levels again to remove most hold buffers and to add spare cells (plan,
+Hold repair, Scan and Spare cells). The job's plan was checked against the requirements, the
+release 1.0 records and the sign-off command's rules before the layout work, and these rows are
+the cases that failed on it as first written, with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - A sign-off goal missed after three attempts leaves the level OPEN, which ``--release``
+       refuses, while the job lets a row stay open.
+     - Sign-off goals are regression floors and the hold target. The hold cell counts are own
+       figures, and a miss stands in signoff/pending with its best figure.
+     - r31, release run; signoff/pending holds no row
+   * - P2
+     - Spare scan flops with a tied clock have no clock port, so the stitch stops, and the
+       floorplan and scan checks fail on a flop with an SI pin in no chain. Tied spares show as
+       constant outputs in sign-off's structure check.
+     - Spares are found by name and left out of the stitch and both scan checks, whose bad inputs
+       still fail. No sign-off check named them, so no ``allow`` entry was needed.
+     - ``make checks-scan``, ``checks-scan-degu_chn`` and ``checks-bad`` in r31; CI's
+       flow-check; sign-off structure in r30 and r31
+   * - P3
+     - Ordering chains only after the tree leaves the placed database without chains, which CI
+       judges there, and a restitch after the tree falls outside that stage's content sum.
+     - Chains are stitched after global placement by clock net along the tree builder's curve,
+       and gathered by real leaf after the tree with their ends kept; scan shift is checked on
+       the routed levels.
+     - CI's flow-check (r30), ``make checks-scan`` and ``checks-scan-degu_chn`` (r31)
+   * - P4
+     - With LVT flops a same-leaf scan link keeps about +10 ps, so at a 20 ps margin every link
+       keeps its buffer whatever the order, and the SRAM inputs (50 ps hold) need several buffers
+       each.
+     - The pre-route margin is 8 ps from the scan-link class, the SRAM inputs take the fewest
+       cells that reach their hold, and the routed repair takes up the rest.
+     - r29 (before) and r31 (after): no same-leaf link carries a buffer, SRAM inputs 1.4 cells
+       each against 3.9
+   * - P5
+     - Power and cell targets taken from estimates have no basis.
+     - r29 sums the hold buffers' sign-off power by instance (1.56 mW), sign-off goals keep power
+       and area from rising, and the saving is reported against that sum.
+     - r29 and r31 (140.3 uW of hold cells; sign-off power 2.37 mW lower)
+   * - P6
+     - The new figures move past the record check's 2% of runs/signoff.csv, so a clean
+       ``make signoff`` fails ``record``.
+     - Record on the release candidate and commit before the clean run.
+     - r30 and r31 (``--record``), then the release run of r31

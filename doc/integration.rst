@@ -51,7 +51,10 @@ pin order and pin positions, so nothing changes at the pins or in the chip floor
 layout carries far fewer hold buffers, a scan order that follows the clock leaves and spare cells
 for metal-only changes (Spare cells below). ``make`` writes the views of both levels into
 build/handoff/LEVEL/ as in the table above, and they replace every earlier view, those of the
-1.1 ECO included. The hand-off pin tables equal those of release 1.0.
+1.1 ECO included. The hand-off pin tables equal those of release 1.0 (run r31). Each Liberty
+view is written in an OpenROAD session of its own with only its corner's libraries loaded, so the
+fast view carries the fast corner's clock to output and does not hide hold at the chip, and
+every view leaves the port's driving cell out of its arcs (``flow/scripts/abstract.tcl``).
 
 Software sees the register port of release 1.1. A core-side access that ends with ERROR has had
 no effect, so it can be repeated as it is. One that ends with OKAY has taken effect unless a core

@@ -317,3 +317,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations
      - 5,123.8 um2, 34,209 cells, 999 hold cells
      - r30_release_1_2_candidate.rst
+   * - r31
+     - degu_chn
+     - 1.2 release: top SIGNOFF PASS (29) with --record after a routed slew step; release run below
+     - +59.9 (sign-off, SS)
+     - 0
+     - +7.9 sign-off, +5.7 flat
+     - 0
+     - 0 router violations, sign-off drc passed
+     - 1,157.6 um2, 7,903 cells, 234 hold cells
+     - r31_release_1_2.rst
