@@ -6,8 +6,8 @@ stage sums are the same at every later commit. The top was built on its final vi
 ``make -j2 handoff FLOW_CORES=8`` (every top stage from placement on rerun, since 7a81868 counts
 the partition's views into the top's place and tree sums) and signed off, then built again from
 its ECO stage with the routed slew step of bb2cd8b, signed off with ``--record`` and checked.
-The release build is then one ``make signoff`` from a clean clone of bf13110 (section Release
-run).
+The table's own-check figures are the release run's. The release build is one ``make signoff`` from a clean clone of bf13110 (section Release run),
+which reproduced the r31 build.
 
 First top build: one slew miss
 ------------------------------
@@ -59,10 +59,10 @@ top cell area (sign-off)            1,258.7 um^2            1,258.71   1,157.6 u
 top hold cells, every stage         2,208                   1,104      234 (225 + 7 + 2)
 top routed standard cells           9,572                   -          7,903
 all levels, routed cells            166,552                 153,000    144,739
-flat timing, worst hold at FF       +1.4 ps                 +5 ps      +5.7 ps (func, shift)
+flat timing, worst hold at FF       +1.4 ps                 +5 ps      +5.6 ps (func, shift)
 flat timing, worst setup at SS      +29.9 ps                0          +33.2 ps
-core insertion, skew (top, all)     536.1 ps, 63.0 / 69.0   595, 80/100  543.5 ps, 61.6 / 63.2
-Gray pointer spread                 5.0 ps                  150 ps     2.2 ps
+core insertion, skew (top, all)     536.1 ps, 63.0 / 69.0   595, 80/100  543.5 ps, 61.7 / 63.3
+Gray pointer spread                 5.0 ps                  150 ps     7.5 ps (SS)
 idle standard-cell power            7.79%                   15%        8.04%
 SLVT share, top / partition         9.8% / -                25%        8.0% / 11.9%
 scan shift                          19 chains, 22,021       pass       19 chains, 22,034
@@ -131,4 +131,34 @@ Sign-off: partition 25 min (r30), top 28 min (drc 1,664 s of it).
 Release run
 -----------
 
-Not yet made.
+A clean clone of bf13110 in a folder of its own (its build/ empty), with an empty HOME, in one
+command: ``make signoff FLOW_CORES=8``, then ``make -j2 signoff-release SIGNOFF_THREADS=4``. It
+started at 16:27 and ``make signoff`` ended after 184 min::
+
+    SIGNOFF PASS chn_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS degu_chn: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: 14 steps, 0 failed
+
+Every own check passed in it (flat timing with its bad inputs, clock trees, Gray spread, idle power
+with its bad input, the four-state check, SLVT share and utilization, scan shift at both levels,
+the floorplan and scan bad inputs). ``record`` passed (23 of 23 at the top) against the csv of
+bf13110. Its final netlists equal the r31 build's at both levels, and so do its sign-off figures
+(partition setup +33.2 ps, hold +7.5 ps, 20.87 mW, 5,123.8 um^2; top +59.9 ps, +7.9 ps,
+90.72 mW, 1,157.6 um^2). Flat hold at FF read +5.6 ps in both modes (+5.7 ps on the first top
+build), and the pin tables equal release 1.0's.
+
+The clone stood where the specification's lock is not beside it, so both sign-off runs of
+``make signoff`` compared no lock (``lock`` not applicable). ``signoff lock`` on that clone ended
+``LOCK PASS`` (0 of 49 locked files missing or changed) once the lock was placed beside it, before
+the ``--release`` runs, which compared it (``make -j2 signoff-release SIGNOFF_THREADS=4``, ended at
+20:10)::
+
+    SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Static IR drop: partition 0.53%, top 0.87% (limits 1% and 2%; 1.0: 0.53% and 0.88%). Sign-off
+took 974 s for the partition and the top's run about 37 min (drc 2,173 s) beside the other steps.
+
+CI on a clean clone of bf13110 with an empty HOME: ``ci: 16 passed, 0 failed`` in 820 s, beside
+the release build's top route and ECO stages (1-minute load mean 7.6, max 12.6 on 15 cores).
+Commits after bf13110 change only runs/, README and doc/.

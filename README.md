@@ -173,20 +173,42 @@ the clock leaves, and both levels carry spare cells (plan, Hold repair, Scan and
 Release 1.0 is built by commit ceda9ea and release 1.1 by commit 202e384, and their records
 stand. The 1.1 ECO build has left make and CI.
 
-Status: not signed off. The first candidate (r30, commit 7a81868) signed off the partition with
-`--record` (`SIGNOFF PASS chn_part: 28 passed`; setup +33.2 ps, hold +7.5 ps, 20.87 mW,
-5,123.8 um^2, 34,209 routed cells with 999 hold cells against 6,492). The top was built once
-(181 hold cells against 2,208, 7,827 routed cells) but neither signed off nor checked, and the
-clean `make signoff` and `--release` runs have not been made.
+Status: signed off ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst), after
+[runs/r30_release_1_2_candidate.rst](runs/r30_release_1_2_candidate.rst) and
+[runs/r29_hold_classes.rst](runs/r29_hold_classes.rst)).
 
-| target | 1.0 | 1.1 | 1.2 (r30) |
+The partition is r30's (commit 7a81868, `SIGNOFF PASS chn_part: 28 passed` with `--record`). The
+top was rebuilt on the partition's final views; its first build missed sign-off's slew limit on
+two buffer inputs by 0.5 ps at SS, and the top's ECO stage now raises the driver of every input
+over the limit less 10% on the extracted top (`flow/degu_chn/eco.tcl`, plan, Hold repair). The
+rebuilt top ended `SIGNOFF PASS degu_chn: 29 passed` with `--record` (r31, commit bf13110 records
+the figures). One `make signoff FLOW_CORES=8` from a clean clone of
+bf13110 with an empty build folder and an empty HOME ended `signoff: 14 steps, 0 failed` after
+184 min, with SIGNOFF PASS on chn_part (28) and degu_chn (29), `record` passed and every own
+check passed; its netlists and sign-off figures equal r31's. That clone had no specification lock
+beside it, so its two runs compared none (`lock` not applicable); `signoff lock` on it then passed,
+and the `--release` runs on the same build compared it: `SIGNOFF PASS chn_part: 29 passed` and `SIGNOFF PASS degu_chn: 30 passed`.
+
+| target | 1.0 | 1.1 | 1.2 (r31) |
 |---|---|---|---|
-| partition hold cells | 6,492 | 6,492 | 999 |
-| top hold cells | 2,208 | 2,208 and the ECO's | 181 (not signed off) |
-| routed cells of all levels | 166,552 | 166,759 | about 144,663 |
-| partition setup / hold (sign-off) | +29.9 / +4.0 ps | same | +33.2 / +7.5 ps |
-| top setup / hold (sign-off) | +61.9 / +1.4 ps | +61.9 / +2.8 ps | not run |
-| partition power, cell area | 21.16 mW, 5,441.6 um^2 | same | 20.87 mW, 5,123.8 um^2 |
+| partition hold cells, every stage | 6,492 | 6,492 | 999 (target 2,000) |
+| top hold cells, every stage | 2,208 | 2,208 and the ECO's | 234 (target 1,104) |
+| routed cells of all levels, spares included | 166,552 | 166,759 | 144,739 (target 153,000) |
+| partition setup / hold (sign-off) | +29.9 / +4.0 ps | same | +33.2 / +7.5 ps (goals +25 / +5) |
+| top setup / hold (sign-off) | +61.9 / +1.4 ps | +61.9 / +2.8 ps | +59.9 / +7.9 ps (goals +55 / +5) |
+| flat timing, worst hold at FF (`make checks-flat`) | +1.4 ps | +2.9 ps | +5.6 ps (target +5) |
+| partition power, cell area (sign-off) | 21.16 mW, 5,441.6 um^2 | same | 20.87 mW, 5,123.8 um^2 |
+| top power, cell area (sign-off) | 91.93 mW, 1,258.7 um^2 | 91.95 mW, 1,284.5 um^2 | 90.72 mW, 1,157.6 um^2 |
+| hold cells on the chip, their area and sign-off power | 28,176, 1.56 mW | | 4,230, 429.1 um^2, 140.3 uW |
+| hand-off pin tables | | | equal to 1.0's |
+
+Clock insertion and skew, Gray spread, idle power, IR drop, SLVT share and scan shift hold as in
+1.0 (r31 lists each). signoff/pending holds no row. Known weaknesses: the flat hold at FF keeps
+only 0.6 ps over its target; the top's utilization is 69.1% against its limit of 70%; the ECO
+stage's last line says "none other" although the router moved other nets (listed on the line
+before it); the top's slew step names one input for each driver it keeps, not the worst; the
+spare area per level was set from release 1.0's cell areas; and the hold class table's "ECO
+count" column counts only 1.0's hand-named buffers.
 
 ## Building and testing
 
