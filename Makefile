@@ -13,7 +13,7 @@ VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-sty
 
 .PHONY: all ci model-test vectors unit sim signoff-bench signoff signoff-levels handoff clean
 
-all: handoff
+all: handoff meco-handoff
 
 # reference model and vectors
 model-test:
@@ -81,7 +81,7 @@ CI_MUTANT_THREADS ?= 8
 CI_FLOW_CORES ?= 4
 CI_PARTS = model-test unit signoff-design signoff-bench signoff-mutants signoff-coverage checks-rtl \
   flow-global_place flow-place flow-top-synth flow-check flow-cases early-chn_part early-degu_chn checks-placed \
-  proofs
+  proofs meco-bench
 
 comma := ,
 
@@ -137,6 +137,11 @@ ci-checks-rtl:
 ci-proofs:
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)
 
+# release 1.3's bench on its patched RTL, and on release 1.2's RTL, where its new cases must fail
+ci-meco-bench:
+	$(call ci_part,meco-bench,$(MAKE) -S meco-design meco-sources meco-bench-1v2-fails THREADS=2 && \
+	  $(CI_SIGNOFF) signoff/degu_chn_meco.toml --only bench -j 2 --out $(BUILD)/signoff/ci_meco_bench)
+
 # The partition's flow is built by one part at a time. The parts after it name the database they
 # read with -o, so that their makes do not walk the flow's stages while another part builds them.
 ci-flow-global_place:
@@ -170,15 +175,17 @@ ci-checks-placed: ci-flow-place
 # the steps that failed. A level whose misses all stand in signoff/pending ends SIGNOFF OPEN, which
 # counts as passed here. The longest steps come first. The top's sign-off run waits for the
 # partition's, whose whole run its levels check reads.
-SIGNOFF_STEPS = signoff-chn_part checks-power signoff-degu_chn checks-scan-degu_chn checks-flat checks-clocks \
-  checks-gray checks-xcheck checks-slvt checks-slvt-degu_chn checks-scan checks-bad checks-flat-bad checks-power-bad
+SIGNOFF_STEPS = signoff-chn_part checks-power meco-checks-power signoff-degu_chn signoff-degu_chn_meco \
+  checks-scan-degu_chn meco-checks-scan-degu_chn checks-flat meco-checks-flat checks-clocks meco-checks-clocks \
+  checks-gray meco-checks-gray checks-xcheck meco-checks-xcheck checks-slvt checks-slvt-degu_chn \
+  meco-checks-slvt-degu_chn meco-pins checks-scan checks-bad checks-flat-bad checks-power-bad meco-bench-1v2-fails
 SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
-signoff: handoff
+signoff: handoff meco-handoff
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
-	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi
+	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi meco-check-tools
 	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
 	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log; \
@@ -186,7 +193,7 @@ signoff: handoff
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
 
-signoff-step-signoff-degu_chn: signoff-step-signoff-chn_part
+signoff-step-signoff-degu_chn signoff-step-signoff-degu_chn_meco: signoff-step-signoff-chn_part
 
 signoff-step-%:
 	@start=$$(date +%s); \
@@ -196,7 +203,7 @@ signoff-step-%:
 	  echo "signoff step $*: $$(cat $(SIGNOFF_STEP_DIR)/$*.verdict) after $$(( $$(date +%s) - start )) s"
 
 # The release bars on each configuration, side by side, after make signoff
-RELEASE_CONFIGS = chn_part degu_chn
+RELEASE_CONFIGS = chn_part degu_chn degu_chn_meco
 .PHONY: signoff-release $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 signoff-release: $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 
@@ -224,6 +231,8 @@ clean:
 -include tests/formal/proofs.mk
 -include tests/sweep.mk
 -include checks/hold.mk
+-include eco/meco_bench.mk
+-include eco/meco.mk
 
 # layout pictures of the routed levels for runs/ and the README (grid and signal nets hidden)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_picture.tcl

@@ -177,8 +177,8 @@ def trace_config(path, files):
         handle.write("\n".join(lines) + "\n")
 
 
-def build(repository, work, netlists):
-    with open(os.path.join(repository, "design.json")) as handle:
+def build(repository, work, netlists, design):
+    with open(os.path.join(repository, design)) as handle:
         bench = json.load(handle)["bench"]
     wrapper = os.path.join(work, "power_bench.sv")
     with open(wrapper, "w") as handle:
@@ -191,9 +191,10 @@ def build(repository, work, netlists):
     for path in [clock_gate, *sources]:
         if not os.path.isfile(path):
             raise CheckError(f"no {path}")
-    bench_top = os.path.join(repository, "tb", "degu_chn_tb.sv")
-    if bench_top not in sources:
-        raise CheckError(f"design.json does not list {bench_top}")
+    tops = [source for source in sources if os.path.basename(source) == "degu_chn_tb.sv"]
+    if len(tops) != 1:
+        raise CheckError(f"{design} does not list one degu_chn_tb.sv among its bench files")
+    bench_top = tops[0]
     config = os.path.join(work, "power.vlt")
     trace_config(config, [(bench_top, r"^\s*degu_chn\s+dut\s*\(.*?\);"),
                           (wrapper, r"^\s*degu_chn_tb\s+bench\s*\(\);"),
@@ -338,6 +339,7 @@ def main():
     parser.add_argument("part_netlist")
     parser.add_argument("part_spef")
     parser.add_argument("--work", default=os.path.join("build", "checks", "power"), help="output folder")
+    parser.add_argument("--design", default="design.json", help="design description whose bench runs")
     arguments = parser.parse_args()
     for path in (arguments.top_netlist, arguments.top_spef, arguments.part_netlist, arguments.part_spef):
         if not os.path.isfile(path):
@@ -351,7 +353,7 @@ def main():
     start = time.time()
 
     # gate-level bench, first whole runs for the windows, then the windows with a dump
-    binary = build(repository, work, netlists)
+    binary = build(repository, work, netlists, arguments.design)
     built = time.time()
     names = [name for name, _, _ in RUNS]
     full = dict(zip(names, in_parallel(simulate, [(binary, repository, work, name) for name in names])))

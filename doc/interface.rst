@@ -343,6 +343,15 @@ the top's core reset domain: the settings, the commands, the prototype coefficie
 capture buffers. The one exception is a high ``EQ_COEF`` write, which lands in a partition (see
 Requests that meet).
 
+From release 1.3, software can check a whole sequence of writes at once. It clears
+``HSTATUS.CORE_RESET_SEEN`` by writing 1 to ``HSTATUS`` bit 1 before the sequence and reads
+``HSTATUS`` after it. If bit 1 reads 1, a core reset (or ``hresetn``) came in between and may have
+undone some of the writes, so software waits for ``CORE_RESET`` to read 0, clears the bit again
+and repeats the sequence. Note that bit 0 rises a few hclk cycles after the core reset asserts, so
+a reset that starts less than that delay before the read shows only in a later read. Releases 1.0
+to 1.2 have no such bit. There, software that must know whether a core reset met an access that
+ended with OKAY reads a setting back, since every setting then holds its reset value.
+
 The hclk registers answer with no wait states. Write data is taken in the data phase, and a read
 of ``SCRATCH`` right after a write to it returns the new value. Every other mapped address is a
 core-side register. Its address and write data are held in the hclk domain from the moment its
@@ -395,7 +404,7 @@ Register map
      - hclk, no wait states
    * - 0x008
      - ``HSTATUS``
-     - RO
+     - RW (RO before 1.3)
      - see below
      - hclk, no wait states
    * - 0x100
@@ -478,14 +487,40 @@ Bits not listed below read as 0 and ignore writes. Reset values of core register
 ``core_rst_n``. ``hresetn`` resets only the hclk registers.
 
 ``ID`` reads 0x4445_4755 ("DEGU" in ASCII). ``SCRATCH`` holds any value and has no other effect.
-``HSTATUS`` bit 0 (``CORE_RESET``) is 1 while the core logic is in reset, as seen in the hclk
-domain through a synchronizer. It rises a few hclk cycles after the core reset asserts. In the core
-domain it stays 1 for 7 core cycles after the core reset ends, and the synchronizer adds its delay,
-so the hclk side sees even the shortest core reset, a pulse of 9 core cycles (8 ns), for any hclk
-period up to 8 ns less the synchronizer's window. The bit is not sticky. Software that must know
-whether a core reset met an access that ended with OKAY reads a setting back, since every setting
-then holds its reset value. A core-side access is served from the first hclk cycle in which it
-reads 0.
+
+.. list-table:: ``HSTATUS``
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - bit
+     - field
+     - meaning
+   * - 0
+     - ``CORE_RESET``
+     - 1 while the core logic is in reset, as seen in the hclk domain. Read only.
+   * - 1
+     - ``CORE_RESET_SEEN``
+     - 1 once ``CORE_RESET`` has been 1 or ``hresetn`` has been asserted since the bit was last
+       cleared. Writing 1 clears it. Release 1.3 only, 0 in releases 1.0 to 1.2.
+
+``CORE_RESET`` follows the core reset through a synchronizer. It rises a few hclk cycles after the
+core reset asserts. In the core domain it stays 1 for 7 core cycles after the core reset ends, and
+the synchronizer adds its delay, so the hclk side sees even the shortest core reset, a pulse of
+9 core cycles (8 ns), for any hclk period up to 8 ns less the synchronizer's window. The bit is not
+sticky. A core-side access is served from the first hclk cycle in which it reads 0.
+
+``CORE_RESET_SEEN`` is the sticky record of bit 0, added in release 1.3. It is set in every hclk
+cycle in which ``CORE_RESET`` is 1, and also while ``hresetn`` is asserted, because a core reset
+can pass unseen while the hclk side is in reset. It therefore reads 1 after every ``hresetn``. The
+flag is set one hclk cycle after ``CORE_RESET`` rises, so a cleared flag can read 0 next to
+``CORE_RESET`` = 1 when the read's address phase falls in the first cycle of bit 0 at 1. A word
+write to ``HSTATUS`` with bit 1 at 1 clears the flag, and one with bit 1 at 0 leaves it alone.
+Bit 0 ignores the write. In release 1.3 a word write to ``HSTATUS`` gets a zero-wait OKAY and has
+no other effect, while in releases 1.0 to 1.2 it gets ERROR. A write that is not a word access
+gets ERROR in every release. Unlike ``SCRATCH``, ``HSTATUS`` does not pass write data on to a read
+that follows at once. Its read data are taken in the address phase, so a read that follows a
+clearing write with no idle cycle between them still returns bit 1 as it was, and a read one cycle
+later returns the cleared bit.
 
 .. list-table:: ``CTRL`` and ``CMD``
    :header-rows: 1
@@ -681,6 +716,8 @@ hardware event or a reset can meet another on one address or resource.
        effect. An access acknowledged before the reset completes with OKAY, also while
        ``HSTATUS.CORE_RESET`` is 1, and the reset may then undo its effect. A request that reaches
        the core only after the reset is executed and completes with OKAY.
+   * - ``HSTATUS`` write clearing ``CORE_RESET_SEEN`` while ``CORE_RESET`` is 1 (release 1.3)
+     - The set wins. The write completes with OKAY and the bit stays 1.
    * - high ``EQ_COEF`` write and a core reset
      - The word may or may not be stored, whatever the response. The partition's core reset is
        released by its own synchronizer, a cycle apart from the top's, and the partition writes

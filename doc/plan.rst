@@ -892,6 +892,17 @@ short core reset was executed once the stretched ``in_reset`` fell, while the hc
 coefficient word could be written while the reset cleared the ``ack`` that announced it (hclk at
 500 MHz). With the changes above both end with OKAY and the effect, or with ERROR and none.
 
+Release 1.3 adds ``HSTATUS`` bit 1 (``CORE_RESET_SEEN``), which releases 1.0 to 1.2 do not have. It
+tells software that a core reset may have undone writes that ended with OKAY (interface, Register
+map). Two registers in ``ahb_regs`` carry it. Both are clocked by hclk itself rather than the
+register file's gated clock, and ``hresetn`` acts on them synchronously, as on the other hclk
+registers. ``hstatus_write`` is the address-phase strobe of a word write to ``HSTATUS``, taken like
+``SCRATCH``'s. ``core_reset_seen`` holds the flag. It is set while ``hresetn`` is low and in every
+cycle in which ``core_reset_sync`` is 1, and otherwise cleared by ``hwdata[1]`` in the data phase of
+that write. It holds the flag itself, not its inverse, so that equivalence can pair it with the
+layout's flop. The decode only takes ``HSTATUS`` out of the read-only set, and every other response
+and timing of the port is that of 1.2. The proof below runs on the 1.2 RTL, without the flag.
+
 .. list-table:: Handshake timing, in edges of each clock
    :header-rows: 1
    :widths: 46 54
