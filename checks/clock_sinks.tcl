@@ -15,10 +15,34 @@ proc active_edge {pin} {
   return $active
 }
 
+# A spare flop is no sink while its clock pin is open or still on its cluster's tie net
+# (SPARE_PREFIXNN_low, driven by the cluster's TIELO). A metal-only change that puts a spare flop
+# on a clock net makes it a sink like any other register.
+proc spare_tied {pin} {
+  set prefix $::env(SPARE_PREFIX)
+  if {![string match $prefix* [lindex [split [get_full_name $pin] /] end-1]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  if {![regexp {^(.*\D)\d+_low$} [lindex [split [get_full_name $net] /] end] -> head] || $head ne $prefix} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set tie [get_cells -of_objects $drivers]
+  expr {[string match $prefix* [lindex [split [get_full_name $tie] /] end]]
+        && [string match TIELO* [get_property $tie ref_name]]}
+}
+
 # Fills the caller's array (CLOCK,PIN) with the late arrival in seconds of the active edge at every
 # register and macro clock pin, less the clock's own edge time, and returns {count unclocked}: the
-# pins that some propagated clock reaches and the names of those that none does. Spare flops, whose
-# clock pins are tied, are no sinks.
+# pins that some propagated clock reaches and the names of those that none does. Tied spare flops
+# are no sinks.
 proc clock_sinks {arrival_name} {
   upvar $arrival_name arrival
   sta::worst_slack_cmd max
@@ -26,7 +50,7 @@ proc clock_sinks {arrival_name} {
   set sinks 0
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[string match $::env(SPARE_PREFIX)* [lindex [split $name /] end-1]]} continue
+    if {[spare_tied $pin]} continue
     set edge [active_edge $pin]
     set found 0
     if {$edge ne ""} {

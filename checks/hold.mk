@@ -1,6 +1,6 @@
 # Hold buffers of the routed levels by endpoint class and cause, with their estimate to extraction
 # shift, the flow's reading against sign-off's and their sign-off power. HOLD_DB_DIR holds chn_part/
-# and degu_chn/ as the flow leaves them (cts.odb, grt.odb, final.odb, final.spef, logs, *.sum.vars),
+# and degu_chn/ as the flow leaves them (cts.odb, grt.odb, route.odb, final.odb, final.spef, logs, *.sum.vars),
 # HOLD_SIGNOFF_DIR the sign-off outputs of the same build.
 
 HOLD_DB_DIR ?= build
@@ -38,7 +38,8 @@ hold-classes-readings:
 	$(foreach level,$(HOLD_LEVELS), \
 	  $(call hold_reading,$(level),cts,HOLD_ESTIMATE=placement) \
 	  $(call hold_reading,$(level),grt,HOLD_ESTIMATE=global_routing) \
-	  $(call hold_reading,$(level),final,HOLD_SPEF=$(HOLD_DB_DIR)/$(level)/final.spef))
+	  $(call hold_reading,$(level),final,HOLD_SPEF=$(HOLD_DB_DIR)/$(level)/final.spef \
+	    HOLD_ECO_INPUT=$(HOLD_DB_DIR)/$(level)/route.odb))
 
 hold-classes-summary:
 	$(PYTHON) scripts/hold_summary.py --db-dir $(HOLD_DB_DIR) --signoff-dir $(HOLD_SIGNOFF_DIR) --out $(HOLD_DIR) \

@@ -121,8 +121,31 @@ meco-check-tools: $(MECO_BUILD)/sources.done
 $(addprefix meco-checks-,$(MECO_CHECKS)): meco-checks-%: $(MECO_BUILD)/sources.done
 	@$(MAKE) --no-print-directory checks-$* $(MECO_CHECK_VARS)
 
-# The pins of the changed top must equal release 1.2's, line for line.
+# The pins of the changed top must equal release 1.2's, line for line below the heading, which
+# names the database.
 meco-pins: $(MECO_HANDOFF)/degu_chn.lef $(HANDOFF)/degu_chn/degu_chn.pins.txt
-	@if diff -q $(HANDOFF)/degu_chn/degu_chn.pins.txt $(MECO_HANDOFF)/degu_chn.pins.txt; then \
-	  echo "pins of degu_chn_meco: equal to release 1.2's ($$(wc -l <$(MECO_HANDOFF)/degu_chn.pins.txt) lines)"; \
+	@old=$$(grep -vc '^#' $(HANDOFF)/degu_chn/degu_chn.pins.txt); \
+	if [ "$$old" -gt 0 ] && diff <(grep -v '^#' $(HANDOFF)/degu_chn/degu_chn.pins.txt) <(grep -v '^#' $(MECO_HANDOFF)/degu_chn.pins.txt); then \
+	  echo "pins of degu_chn_meco: $$old lines, equal to release 1.2's"; \
 	else echo "FAIL: the pins of degu_chn_meco differ from release 1.2's"; exit 1; fi
+
+# layout picture of the change: the used clusters' cells and the new nets highlighted
+.PHONY: meco-picture
+meco-picture: $(MECO_TOP)/final.odb
+	PICTURE_DB=$< PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_meco_layout.png PICTURE_HIGHLIGHT='spare_0[46]_*' \
+	  PICTURE_NETS='meco_*' $(PICTURE)
+
+# worst slack of the changed paths and of hclk, release 1.2 and the change side by side
+MECO_PATHS_DIR = $(MECO_BUILD)/paths
+.PHONY: meco-paths
+meco-paths: $(FLAT_LIBRARIES)
+	@mkdir -p $(MECO_PATHS_DIR)
+	@for release in 1v2 1v3; do for corner in slow fast; do \
+	  top=$(FLOW_TOP); [ $$release = 1v3 ] && top=$(MECO_TOP); \
+	  env FLAT_LIBRARIES=$(FLAT_LIBRARIES) FLAT_TOP_NETLIST=$$top/final.v FLAT_TOP_SPEF=$$top/final.spef \
+	    FLAT_PART_NETLIST=$(FLOW_PART)/final.v FLAT_PART_SPEF=$(FLOW_PART)/final.spef FLAT_LEVEL=degu_chn \
+	    FLAT_MODE=func FLAT_CORNER=$$corner $(FLAT_STA) eco/meco_paths.tcl \
+	    >$(MECO_PATHS_DIR)/$${release}_$$corner.log 2>&1 || { tail $(MECO_PATHS_DIR)/$${release}_$$corner.log; exit 1; }; \
+	  echo "== release $$release, func, $$corner corner ($$( [ $$corner = slow ] && echo setup || echo hold))"; \
+	  grep -E '^(write strobe|flag|response|read data|every hclk)' $(MECO_PATHS_DIR)/$${release}_$$corner.log; \
+	done; done

@@ -60,3 +60,24 @@ degu_chn-eco,setup_slack_ns,0.061915
 degu_chn-eco,synth_cells,6125
 degu_chn-eco,timed_endpoints,9103
 degu_chn-eco,wire_length_um,166887
+degu_chn-meco,bench_align_latency_cycles,751
+degu_chn-meco,bench_channel_samples_per_kcycle,2000
+degu_chn-meco,bench_deskew_latency_cycles,752
+degu_chn-meco,bench_idle_from_ns,1036
+degu_chn-meco,bench_idle_to_ns,3703
+degu_chn-meco,bench_release_to_output_cycles,687
+degu_chn-meco,bench_steady_from_ns,11801
+degu_chn-meco,bench_steady_to_ns,14760
+degu_chn-meco,cell_area_um2,1157.61
+degu_chn-meco,core_area_um2,72216.1
+degu_chn-meco,die_area_um2,73442.2
+degu_chn-meco,excepted_endpoints,1102
+degu_chn-meco,exceptions,16
+degu_chn-meco,hold_slack_ns,0.007932
+degu_chn-meco,max_delays_ns,0.8
+degu_chn-meco,period_ns,0.88889
+degu_chn-meco,power_mw,90.7197
+degu_chn-meco,setup_slack_ns,0.059873
+degu_chn-meco,synth_cells,6123
+degu_chn-meco,timed_endpoints,9135
+degu_chn-meco,wire_length_um,147245

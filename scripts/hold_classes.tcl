@@ -1,6 +1,7 @@
 # Hold buffers of one level at one stage, traced to the endpoints they delay, with each endpoint's
 # fast-corner hold path. Environment: HOLD_LEVEL, HOLD_STAGE, HOLD_LIBS, HOLD_DB, HOLD_SDC, HOLD_OUT,
-# HOLD_PARTITION_MASTERS, and either HOLD_SPEF or HOLD_ESTIMATE (placement or global_routing).
+# HOLD_PARTITION_MASTERS, and either HOLD_SPEF or HOLD_ESTIMATE (placement or global_routing);
+# HOLD_ECO_INPUT, the ECO stage's input database, where HOLD_DB is the ECO's result.
 # Writes HOLD_OUT/STAGE_buffers.tsv, STAGE_endpoints.tsv and STAGE_meta.tsv; any missing input exits 1.
 
 proc fail {message} {
@@ -102,7 +103,8 @@ if {$estimate ne ""} {
 sta::worst_slack_cmd min
 
 # hold buffers
-# The resizer names its hold buffers holdN, and the routed-database ECO names its own eco_hold_*.
+# The resizer names its hold buffers holdN, also in the routed repair of the ECO stage, and release
+# 1.0's routed-database ECO named its own eco_hold_*.
 set buffer_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -358,11 +360,34 @@ foreach row $buffer_rows {
 }
 close $handle
 
+# Hold buffers that the ECO stage added are those that its input, the routed database, lacks. The
+# names tell nothing here, since release 1.0's ECO named its buffers eco_hold_* and the routed
+# repair of 1.2 takes the resizer's holdN, as the repair before routing does.
+set eco_added -
+if {[info exists ::env(HOLD_ECO_INPUT)]} {
+  set eco_input $::env(HOLD_ECO_INPUT)
+  if {![file readable $eco_input]} {
+    fail "no ECO input database $eco_input"
+  }
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $eco_input
+  set input_block [[$input_db getChip] getBlock]
+  if {$input_block eq "NULL" || [$input_block getName] ne $level} {
+    fail "$eco_input holds no block $level"
+  }
+  set eco_added 0
+  foreach name $buffer_names {
+    if {[$input_block findInst $name] eq "NULL"} {
+      incr eco_added
+    }
+  }
+  odb::dbDatabase_destroy $input_db
+}
+
 # summary of the reading
-set eco [llength [lsearch -all -regexp $buffer_names {^eco_hold_}]]
 set handle [open $out_dir/${stage}_meta.tsv w]
 foreach {key value} [list level $level stage $stage database $database parasitics $parasitics constraints $sdc \
-    hold_buffers [llength $buffer_names] eco_hold_buffers $eco endpoints [dict size $endpoints] \
+    hold_buffers [llength $buffer_names] eco_added_buffers $eco_added endpoints [dict size $endpoints] \
     unconstrained_endpoints $unconstrained worst_hold_ps [ps [sta::worst_slack_cmd min]] \
     seconds [expr {[clock seconds] - $started}]] {
   puts $handle "$key\t$value"

@@ -276,14 +276,20 @@ def summarise_level(level, args, out):
     if len(logs) != 2:
         raise Failure(f"{level_dir}/logs: no single 4_1_cts.log and 5_1_grt.log")
     logged = [inserted(log) for log in logs]
+    eco_added = meta["final"].get("eco_added_buffers")
+    if eco_added is None or not eco_added.isdigit():
+        raise Failure(f"{hold_dir / 'final_meta.tsv'}: no count of the buffers that the ECO added")
     stage_rows = [
         ("after tree repair (cts.odb)", len(names["cts"]), len(names["cts"]), logged[0]),
         ("after global route repair (grt.odb)", len(names["grt"]), len(names["grt"] - names["cts"]), logged[1]),
-        ("routed, after ECO (final.odb)", len(names["final"]), len(names["final"] - names["grt"]),
-         meta["final"].get("eco_hold_buffers")),
+        ("routed, after ECO (final.odb)", len(names["final"]), len(names["final"] - names["grt"]), eco_added),
     ]
-    text += ["Hold buffers by stage", "", table(("database", "hold buffers", "new at stage", "log or ECO count"),
-                                                [(a, b, c, "-" if d is None else d) for a, b, c, d in stage_rows]), ""]
+    text += ["Hold buffers by stage", "",
+             "The last column is the repair log's count for the tree and global route stages. For the routed "
+             "level it counts the hold buffers of final.odb that route.odb, the ECO stage's input, does not "
+             "hold, whatever their names (eco_hold_* in release 1.0, holdN from the routed repair of 1.2).", "",
+             table(("database", "hold buffers", "new at stage", "log, or added by the ECO"),
+                   [(a, b, c, "-" if d is None else d) for a, b, c, d in stage_rows]), ""]
     gone = names["grt"] - names["final"]
     if gone:
         text += [f"{len(gone)} hold buffers of grt.odb are not in final.odb.", ""]

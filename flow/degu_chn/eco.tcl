@@ -70,6 +70,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $over] == 0} {
     break
   }
+  # each driver with the count of its inputs over the bound and the worst of them
   set drivers {}
   foreach item $over {
     lassign $item pin_name slew
@@ -78,22 +79,36 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[llength $driver] != 1} {
       error "slew repair: $pin_name ([format %.1f $slew] ps) has no single driving cell pin"
     }
-    set inst [get_cells -of_objects $driver]
-    dict set drivers [get_full_name $inst] "$pin_name [format %.1f $slew]"
+    set inst_name [get_full_name [get_cells -of_objects $driver]]
+    set inputs 1
+    if {[dict exists $drivers $inst_name]} {
+      lassign [dict get $drivers $inst_name] inputs worst_pin worst_slew
+      incr inputs
+      if {$slew <= $worst_slew} {
+        set pin_name $worst_pin
+        set slew $worst_slew
+      }
+    }
+    dict set drivers $inst_name [list $inputs $pin_name $slew]
   }
   set raised 0
-  dict for {inst_name why} $drivers {
+  dict for {inst_name worst} $drivers {
+    lassign $worst inputs pin_name slew
+    set why "$pin_name [format %.1f $slew] ps"
+    if {$inputs > 1} {
+      append why [format ", the worst of %d inputs over %.0f ps" $inputs $slew_bound]
+    }
     set master [get_property [get_cells $inst_name] ref_name]
     set next [slew_next_master $master]
     if {$next eq ""} {
-      if {[lindex $why 1] > $slew_limit} {
-        error "slew repair: $inst_name ($master) has no larger drive, for $why ps"
+      if {[format %.1f $slew] > $slew_limit} {
+        error "slew repair: $inst_name ($master) has no larger drive, for $why"
       }
-      utl::report "Slew: $inst_name ($master) cannot be raised, for $why ps (under the limit)"
+      utl::report "Slew: $inst_name ($master) cannot be raised, for $why (under the limit)"
       continue
     }
     replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$next] 0]
-    utl::report "Slew: $inst_name $master -> $next for $why ps"
+    utl::report "Slew: $inst_name $master -> $next for $why"
     lappend slew_sized $inst_name
     incr raised
   }

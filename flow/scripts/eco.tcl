@@ -491,7 +491,8 @@ if {$outside ne "" && !$eco_hold_wires} {
     [lrange $outside 0 9]"
 }
 add_time compare $start
-utl::report "ECO: [dict size $changed] nets changed, $same identical, none other,\
+set others [expr {$outside eq "" ? "none other" : "[llength $outside] other nets moved by the router"}]
+utl::report "ECO: [dict size $changed] nets changed, $same identical, $others,\
   compared in [dict get $step_seconds compare] s"
 utl::report "ECO: seconds in snapshot [dict get $step_seconds snapshot], global route\
   [dict get $step_seconds global_route], detailed route [dict get $step_seconds detailed_route],\

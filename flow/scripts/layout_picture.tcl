@@ -1,5 +1,6 @@
 # Layout picture of a routed level: macros, standard cells and clock nets, power grid and signal nets hidden
-# Run: PICTURE_DB=... PICTURE_RESOLUTION=um_per_pixel PICTURE_OUT=file.png [PICTURE_HIGHLIGHT=glob] openroad -gui -exit (QT_QPA_PLATFORM=offscreen)
+# Run: PICTURE_DB=... PICTURE_RESOLUTION=um_per_pixel PICTURE_OUT=file.png [PICTURE_HIGHLIGHT=glob] [PICTURE_NETS=glob]
+#   openroad -gui -exit (QT_QPA_PLATFORM=offscreen)
 
 read_db $::env(PICTURE_DB)
 set die [[ord::get_db_block] getDieArea]
@@ -18,6 +19,15 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     error "no cell matches $::env(PICTURE_HIGHLIGHT)"
   }
   puts "highlighted $count cells matching $::env(PICTURE_HIGHLIGHT)"
+}
+
+# optional: nets whose names match PICTURE_NETS drawn in the second highlight colour
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set count [select -type Net -name $::env(PICTURE_NETS) -highlight 1]
+  if {$count == 0} {
+    error "no net matches $::env(PICTURE_NETS)"
+  }
+  puts "highlighted $count nets matching $::env(PICTURE_NETS)"
 }
 
 # An offscreen window has no size until it is shown, so the die is given as the area.
