@@ -455,3 +455,53 @@ the cases that failed on it as first written, with the run that covers each.
        ``make signoff`` fails ``record``.
      - Record on the release candidate and commit before the clean run.
      - r30 and r31 (``--record``), then the release run of r31
+
+Release 1.3: a metal-only change on the spare cells
+---------------------------------------------------
+
+Release 1.3 adds ``HSTATUS.CORE_RESET_SEEN`` to release 1.2's routed top with spare cells and
+wires alone (integration notes, Release 1.3). These rows are the cases that failed on the job's
+plan as first written, with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - Run inside the top's routed ECO stage, the edit starts from the routed database before
+       release 1.2's own repair, so its routed hold cells and the raised inverter are gone, the
+       slew miss returns, ``base_layers`` fails and the router moves nets on every layer.
+     - The change is a stage of its own on the signed-off final database, which is also the
+       ``[frozen]`` start, and routes only the changed nets with every other wire held.
+     - ``frozen`` and ``goals`` of ``degu_chn-meco`` in r32 (29 nets rerouted, every other net
+       identical)
+   * - S2
+     - The bench checks ``HSTATUS`` = 0 after reset in every run and ERROR on a write to it, so
+       every run fails on the patched RTL, and sign-off allows no thirteenth run.
+     - The new cases go into the ahb run, and the bench patch changes the three old checks. Idle
+       power runs the patched bench.
+     - sign-off bench and gatesim of ``degu_chn-meco`` in r32, ``make meco-checks-power``, and
+       ``meco-bench-1v2-fails`` in CI
+   * - S3
+     - The clock checks and the hand-off clock report drop every spare by name, so the two live
+       hclk flops are never counted.
+     - Only spare flops whose clock is still tied are left out, and the integration notes name
+       the two as hclk sinks.
+     - r32: the first hand-off clock report on the changed top failed with 141 hclk sinks
+       reached and 139 timed; ``make meco-checks-clocks`` and the report after the fix
+   * - S4
+     - A cell area goal of 1,157.6 um^2 lies below release 1.2's recorded 1,157.61, so a change
+       that adds no cell fails ``goals``.
+     - The goal is 1,157.61 um^2, the recorded figure.
+     - ``goals`` of ``degu_chn-meco`` in r32
+   * - S5
+     - At hclk 250 MHz bit 0 reads 1 for three or four cycles of a 9-cycle reset, and a clear's
+       data phase comes at least two cycles after the read that saw it, so a clear timed by a
+       read of bit 0 misses the reset on correct RTL.
+     - The case holds ``core_rst_n`` low through the clear's data phase, and a clear after bit 0
+       has fallen must clear.
+     - the ahb run at 250 MHz, sign-off bench of ``degu_chn-meco`` in r32

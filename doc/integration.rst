@@ -63,6 +63,65 @@ meets a core reset may or may not store its word, whatever the response, so soft
 equalizer coefficients again after every core reset. The first core-side access after
 ``hresetn`` still waits for the settle count.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the top of release 1.2 in metal alone and leaves both partitions, the pins,
+the outline and every base layer as they are. It adds ``HSTATUS`` bit 1 (``CORE_RESET_SEEN``), a
+sticky record of a core reset in the hclk domain, and a word write to ``HSTATUS`` now ends with a
+zero-wait OKAY instead of ERROR (interface, Register map). Software that clears the bit before a
+sequence of writes and reads it after them learns whether a core reset may have undone any of
+them, without reading every setting back. ``make`` writes the changed top's views into
+build/handoff/degu_chn_meco/, beside release 1.2's, with the same file names as the table above.
+The chip takes them in place of release 1.2's ``degu_chn`` views. The partition views do not
+change.
+
+The change uses 16 of the top's 105 spare cells, all from two clusters on the east column. The
+two flops and eleven gates of cluster 06 and three gates of cluster 04 are wired into the register
+port. Every other spare stays as placed, tied and open: 89 at the top and 465 in each partition
+copy.
+
+.. list-table:: Spare cells used by release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cell
+     - use
+   * - ``spare_06_flop0``
+     - the registered strobe of a word write to ``HSTATUS``, clocked by hclk
+   * - ``spare_06_flop1``
+     - ``CORE_RESET_SEEN``, clocked by hclk
+   * - ``spare_06_nand0``, ``_nor0``, ``_nand1``, ``_nor1``
+     - the write strobe's next state
+   * - ``spare_06_xor0``
+     - takes that write out of the port's error term
+   * - ``spare_06_inv0``, ``_aoi0``, ``spare_04_nor0``, ``spare_04_nand0``, ``spare_04_buf0``
+     - the flag's next state
+   * - ``spare_06_buf0``, ``_buf1``
+     - carry ``hresetn`` and the synchronized core reset to cluster 04, 93 um south
+   * - ``spare_06_oai0``, ``_mux0``
+     - the flag into bit 1 of the read data
+
+The two flops are hclk sinks on the leaf ``clknet_2_0__leaf_hclk_regs``, and the hand-off clock
+report counts them: hclk reaches 141 sinks with 154.5 to 166.1 ps of insertion and 11.6 ps of
+skew at SS (139 sinks, 154.2 to 165.8 ps and 11.6 ps in release 1.2, run r32). They join no scan chain, so the 19 chains and their flops are those of
+release 1.2. The flag's next-state gates are therefore observed in scan test only through the
+flag's effect on the read data and the response registers, and the stuck-at faults that reach
+only the two flops' D pins (the inputs of ``spare_06_inv0``, ``spare_06_aoi0``, ``spare_04_nor0``,
+``spare_04_nand0``, ``spare_04_buf0`` and of the strobe's NOR2) are not covered by the scan
+patterns.
+
+.. list-table:: Masks of release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layers
+     - change
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - new wires of the 29 changed nets
+   * - base layers, V0, V5 to V9, M6 to M9
+     - none
+
 Placing the block
 -----------------
 
@@ -455,4 +514,5 @@ as ``u_partN/spare_NN_KIND``.
      - 229.2 um^2
 
 OpenSTA's ``check_setup`` lists the spare flops' tied clock pins as unclocked register pins, so a
-chip-level check built on it should leave out the pins that match ``*spare_*/CLK``.
+chip-level check built on it should leave out the pins that match ``*spare_*/CLK``, except
+``spare_06_flop0/CLK`` and ``spare_06_flop1/CLK`` of the top from release 1.3 on, which are clocked.

@@ -327,3 +327,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations, sign-off drc passed
      - 1,157.6 um2, 7,903 cells, 234 hold cells
      - r31_release_1_2.rst
+   * - r32
+     - degu_chn-meco
+     - 1.3 candidate: metal-only change on 1.2's final top, SIGNOFF PASS (30) with --record
+     - +59.9 (sign-off, SS)
+     - 0
+     - +7.9 sign-off, +5.6 flat
+     - 0
+     - 0 router violations, 0 checker markers, sign-off drc passed
+     - 1,157.61 um2, 7,903 cells, 0 added, 29 nets rerouted
+     - r32_release_1_3_candidate.rst

@@ -8,7 +8,7 @@ filter bank and a pipelined FFT, and subtracts each channel's leakage from its t
 top (`degu_chn`) holds the AHB-Lite register port, the prototype coefficient store, the lane
 alignment controller, the AXI4-Stream output merge and two capture buffers.
 
-![degu_chn routed (r18): four partitions in a column on the west side, the top's logic and three SRAMs in the east column, clock nets drawn, power grid hidden](runs/degu_chn_small.png)
+![degu_chn routed (r31): four partitions in a column on the west side, the top's logic and three SRAMs in the east column, clock nets drawn, power grid hidden](runs/degu_chn_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -17,7 +17,59 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Degu-CHN 1.0 is signed off. `make signoff` of commit ceda9ea built both levels to GDS and ended
+Release 1.3 is a metal-only change of release 1.2's top that adds `HSTATUS.CORE_RESET_SEEN`, a
+sticky record of a core reset (Release 1.3 below). Its candidate is signed off:
+`SIGNOFF PASS degu_chn-meco: 30 passed` with `--record`, every own check of the changed top
+passed, and both levels of release 1.2 passed again on the same build
+([runs/r32_release_1_3_candidate.rst](runs/r32_release_1_3_candidate.rst)). The release run, one
+`make signoff` from a clean clone with the specification's lock compared and `--release` on all
+three designs, has not been made yet, so release 1.3 is not released.
+
+Release 1.2 is signed off and released ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst)):
+both levels laid out again from release 1.1's RTL with far fewer hold cells and with spare cells.
+signoff/pending holds no row.
+
+Open weaknesses:
+
+- Flat hold at FF keeps only 0.6 ps over its +5 ps target (+5.6 ps in 1.2 and 1.3).
+- The top's utilization is 69.1% against its limit of 70%.
+- The spare area per level was set from release 1.0's cell areas. Release 1.3 used 16 of the
+  top's 105 spares, 3 of them from a second cluster 93 um away, because the nearest cluster has
+  two NOR2 and two NAND2 gates and the change needs more.
+- The flag's next-state gates are not in any scan chain's cone: the stuck-at faults that reach
+  only the two new flops' D pins are not covered by scan patterns (integration notes, Release 1.3).
+- A read of `HSTATUS` right after a clearing write, with no idle cycle, still returns the old bit
+  1, since its read data are taken in the address phase (interface, Register map).
+- The drc check of the sign-off command runs the deck on a sample of windows (150 of 748 at the
+  top), so a pass is no proof that a rule holds everywhere.
+- The SRAM views are typical only, so SRAM timing, IR drop and power are estimates.
+
+### RTL freeze
+
+The RTL is frozen at commit 034ec1d, which adds this section. The runs since then call for layout work
+only: their misses are hold, slew, clock skew and supply drop. Any later RTL change needs a reason
+from a report, the review table or a failing test, and the commit that makes it names that
+reason.
+
+## Release 1.0
+
+Release 1.0 is commit ceda9ea ([runs/r25_release_1_0.rst](runs/r25_release_1_0.rst)). Its
+`make signoff` ran in a clone whose build folder started empty at faaf883 (r24, a clean
+`make signoff` that ended `SIGNOFF PASS` at both levels and repeated the figures of r21 exactly).
+ceda9ea adds the partition's hold ECO, so the partition's stages through detailed routing were
+kept by their content sums and everything after them was built again: the partition's ECO, final
+stage and views, the whole top, the hand-off, both sign-off runs with the lock compared, and every
+own check. Both levels end `SIGNOFF PASS` (29 and 30 checks). The core clock tree, the 2.7 um
+partition grid, the scan order with the lane port registers at each lane chain's tail and the
+scan ports beside their chains are what closed the misses of r11.
+
+r21 built commit 751577e the same way, without the ECO. What stays open is listed under Open
+weaknesses: thin hold at FF at the top, sampled DRC windows, and the figures that rest on the
+SRAMs' typical-only views. Commits after ceda9ea add run records and documents only.
+
+### Targets of release 1.0
+
+Release 1.0 was signed off. `make signoff` of commit ceda9ea built both levels to GDS and ended
 `SIGNOFF PASS chn_part: 29 passed` and `SIGNOFF PASS degu_chn: 30 passed`, with the lock
 compared ([runs/r25_release_1_0.rst](runs/r25_release_1_0.rst), see Release 1.0 below). Its build
 folder started empty at faaf883 (r24), whose partition stages through detailed routing ceda9ea
@@ -52,7 +104,7 @@ The RTL is frozen at commit 034ec1d (see RTL freeze below).
 
 Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are estimates.
 
-### Open weaknesses
+### Weaknesses of release 1.0
 
 - Hold at FF is thin at the top: +1.4 ps at the `align_strobe` input. The partition's SRAM data
   inputs, where the SRAM clock delay puts the SRAM pins just after the register mean, had +0.7 ps
@@ -88,28 +140,6 @@ Figures that rest on the SRAMs' typical-only views (SRAM timing and power) are e
 - Insertion is counted from the input of the BUFx2 model that the constraints put on each clock
   pin (about 45 ps into the partition's pin wire at SS), a conservative reading of "from the pin".
 
-### RTL freeze
-
-The RTL is frozen at commit 034ec1d, which adds this section. The runs since then call for layout work
-only: their misses are hold, slew, clock skew and supply drop. Any later RTL change needs a reason
-from a report, the review table or a failing test, and the commit that makes it names that
-reason.
-
-## Release 1.0
-
-Release 1.0 is commit ceda9ea ([runs/r25_release_1_0.rst](runs/r25_release_1_0.rst)). Its
-`make signoff` ran in a clone whose build folder started empty at faaf883 (r24, a clean
-`make signoff` that ended `SIGNOFF PASS` at both levels and repeated the figures of r21 exactly).
-ceda9ea adds the partition's hold ECO, so the partition's stages through detailed routing were
-kept by their content sums and everything after them was built again: the partition's ECO, final
-stage and views, the whole top, the hand-off, both sign-off runs with the lock compared, and every
-own check. Both levels end `SIGNOFF PASS` (29 and 30 checks). The core clock tree, the 2.7 um
-partition grid, the scan order with the lane port registers at each lane chain's tail and the
-scan ports beside their chains are what closed the misses of r11.
-
-r21 built commit 751577e the same way, without the ECO. What stays open is listed under Open
-weaknesses: thin hold at FF at the top, sampled DRC windows, and the figures that rest on the
-SRAMs' typical-only views. Commits after ceda9ea add run records and documents only.
 
 ## Release 1.1
 
@@ -203,12 +233,43 @@ and the `--release` runs on the same build compared it: `SIGNOFF PASS chn_part: 
 | hand-off pin tables | | | equal to 1.0's |
 
 Clock insertion and skew, Gray spread, idle power, IR drop, SLVT share and scan shift hold as in
-1.0 (r31 lists each). signoff/pending holds no row. Known weaknesses: the flat hold at FF keeps
-only 0.6 ps over its target; the top's utilization is 69.1% against its limit of 70%; the ECO
-stage's last line says "none other" although the router moved other nets (listed on the line
-before it); the top's slew step names one input for each driver it keeps, not the worst; the
-spare area per level was set from release 1.0's cell areas; and the hold class table's "ECO
-count" column counts only 1.0's hand-named buffers.
+1.0 (r31 lists each). signoff/pending holds no row. Three run-report lines of release 1.2 were
+mended for release 1.3 without changing any result (r32): the ECO stage's last line now counts
+the nets that the router moved outside the changed set instead of saying "none other", the top's
+slew step names the worst input of each driver, and the hold class table counts the hold cells
+that the routed ECO stage added, by the difference from its input database, whatever their
+names. Both levels' ECO stages rebuilt with them gave byte-identical databases.
+
+## Release 1.3
+
+Release 1.3 adds bit 1 of `HSTATUS`, `CORE_RESET_SEEN`, set by `hresetn` and by every hclk cycle
+in which `CORE_RESET` reads 1, and cleared by a word write with bit 1 at 1 (interface, Register
+map). A word write to `HSTATUS` now ends with a zero-wait OKAY. Release 1.2's RTL, bench and flow
+stay as they are and `make` still builds release 1.2 exactly. The RTL and bench changes are
+`eco/hstatus_flag.patch` and `eco/hstatus_bench.patch`, which make applies to a copy in
+build/meco/ (`designs/degu_chn_meco.json`). The layout change is `eco/meco.tcl`, a stage of its
+own on release 1.2's final top: it rewires 16 spare cells of clusters 06 and 04 and routes only
+the 29 changed nets, on M2 to M5 with every other wire held. No cell is added, moved or resized,
+and the base layers, V0, V5 to V9 and M6 to M9 are unchanged. Its sign-off configuration is
+`signoff/degu_chn_meco.toml` (name `degu_chn-meco`), with a `[frozen]` table against release
+1.2's final database. `make` writes its views into build/handoff/degu_chn_meco/.
+
+Status: candidate signed off, release run not made (r32, commit 259323e and later).
+`signoff run signoff/degu_chn_meco.toml --record` ended `SIGNOFF PASS degu_chn-meco: 30 passed`,
+and the candidate's `make signoff FLOW_CORES=8`, which now builds release 1.2 and the change and
+signs off all three designs, is recorded in r32.
+
+| target | 1.2 (r31) | 1.3 candidate (r32) |
+|---|---|---|
+| top setup / hold (sign-off) | +59.9 / +7.9 ps | +59.9 / +7.9 ps (goals +55 / +5) |
+| top power, cell area (sign-off) | 90.72 mW, 1,157.61 um^2 | 90.72 mW, 1,157.61 um^2 (goals 90.82 mW, 1,157.61) |
+| cells added, nets rerouted | | 0, 29 (goals 0, 300) |
+| flat timing, worst hold at FF | +5.6 ps | +5.6 ps (target +5) |
+| hclk sinks, insertion, skew at SS | 139, 154.2 to 165.8 ps, 11.6 ps | 141, 154.5 to 166.1 ps, 11.6 ps |
+| scan shift | 19 chains, 22,034 flops | same |
+| idle power | 8.04% | 8.04% on the patched bench |
+| Gray spread, SLVT share, utilization | 2.2 ps, 8.0%, 69.1% | same |
+| pins | | equal to 1.2's (`make meco-pins`) |
 
 ## Building and testing
 
@@ -225,7 +286,7 @@ The test command is
 It runs the parts below side by side under `make -k -j14`, each with its output in
 build/ci/PART.log and one line with its verdict and time. A part that fails, or that cannot start
 because a part it needs has failed, fails CI, and the last line counts the parts that passed
-(`ci: 16 passed, 0 failed`). The thread counts are set for 15 cores.
+(`ci: 17 passed, 0 failed`). The thread counts are set for 15 cores.
 
 | part | what it runs | starts after |
 |---|---|---|
@@ -242,6 +303,7 @@ because a part it needs has failed, fails CI, and the last line counts the parts
 | flow-check, flow-cases | the floorplan, scan and constraint check of the placed partition, and its eleven bad inputs | flow-place |
 | checks-placed | SLVT share and utilization, scan shift, and their bad inputs | flow-place |
 | proofs | the equivalence proofs of the mutants that no port shows, and their bad inputs | |
+| meco-bench | release 1.3's patched bench: on release 1.2's RTL its ahb run must fail through the flag's cases alone (`make meco-bench-1v2-fails`), then `signoff run signoff/degu_chn_meco.toml --only bench` on the patched RTL | |
 
 The lock check has nothing to compare in a plain checkout, and a run of it alone judges nothing
 and fails, so it runs with design. The floorplan check needs detail placement because it judges
@@ -268,7 +330,10 @@ Other targets:
 | `make handoff-clocks` | the clock tree report of each routed level at SS and FF, build/handoff/LEVEL/LEVEL.clocks.txt |
 | `make handoff-constraints` | each sign-off mode's constraints and each corner's port budgets of the routed levels |
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
-| `make signoff` | the hand-off, then `signoff run` on `chn_part` and `degu_chn`, then every check of the project's own on the routed levels; the last line counts the steps that failed |
+| `make signoff` | the hand-off of both levels and of release 1.3's changed top, then `signoff run` on `chn_part`, `degu_chn` and `degu_chn-meco`, then every check of the project's own on the routed levels and on the changed top; the last line counts the steps that failed |
+| `make signoff-release` | `signoff run --release` on all three designs, after `make signoff` |
+| `make meco-layout`, `meco-handoff` | release 1.3's change on release 1.2's final top, and its views in build/handoff/degu_chn_meco/ |
+| `make meco-sim`, `meco-checks-CHECK`, `meco-pins`, `meco-paths` | the patched bench on the patched RTL, an own check on the changed top, its pins against release 1.2's, and the changed paths' slack beside release 1.2's |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
 | `make proofs`, `make proofs-bad` | sby proofs that three surviving mutants change no output of their partition, and the same harnesses on visible mutants |
 
@@ -285,6 +350,8 @@ The project's own checks, each seen to fail on its bad input:
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
 | hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
 | mutants that no port shows | `proofs` | a visible mutant for each harness, from tests/formal/mutants.py |
+| pins of the changed top equal to release 1.2's | `meco-pins` | a pin table with one coordinate changed (seen to fail by hand in r32, not kept as a target) |
+| release 1.3's bench fails on release 1.2's RTL through the flag's cases alone | `meco-bench-1v2-fails` | the bench without its patch, and the flag's lines without their prefix (seen to fail in r32) |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
