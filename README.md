@@ -277,7 +277,7 @@ The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (
 Yosys with `read_slang`, SymbiYosys with ABC, Verilator 5, Icarus Verilog 13, the ASAP7 kit, and
 the installed sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository.
-`.ci/run` installs the Debian packages it adds (pytest, make, bc).
+`.ci/run` installs the Debian packages it adds (pytest, make, bc, patch).
 
 The test command is
 
