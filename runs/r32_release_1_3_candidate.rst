@@ -90,6 +90,22 @@ four-state check passed on the patched RTL (67 control bits known). Idle power o
 bench reads 9.198 of 114.429 mW, 8.04% (release 1.2: 9.196 of 114.426 mW, 8.04%), ``make
 meco-checks-power`` in the ``make signoff`` run below.
 
+The candidate's ``make signoff``
+--------------------------------
+
+``make signoff FLOW_CORES=8`` on the candidate build (commit 259323e; 23:55 to 01:41, nothing to
+rebuild) ran the 24 steps that now include release 1.3's: ``SIGNOFF PASS chn_part: 29 passed``,
+``SIGNOFF PASS degu_chn: 30 passed`` and ``SIGNOFF PASS degu_chn-meco: 31 passed`` (``record``
+passed against the committed rows), with every own check of both releases passing. One step,
+``meco-checks-scan-degu_chn``, failed after 0 s on the race described below. It was run again
+alone with ``make signoff-step-meco-checks-scan-degu_chn`` before the run ended (passed, 19
+chains, 22,034 flops), so the run's last line, ``signoff: 24 steps, 0 failed``, counts that
+rerun, not the first attempt. The release run will show the step in one pass.
+
+CI on a clean clone of 0d63207 with an empty HOME (``make ci``, beside the candidate's sign-off
+runs): ``ci: 17 passed, 0 failed`` in 766 s, at a 1-minute load of mean 12.5 and at most 18.6.
+The new part, meco-bench, took 235 s.
+
 What failed on the way
 ----------------------
 

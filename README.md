@@ -257,7 +257,10 @@ and the base layers, V0, V5 to V9 and M6 to M9 are unchanged. Its sign-off confi
 Status: candidate signed off, release run not made (r32, commit 259323e and later).
 `signoff run signoff/degu_chn_meco.toml --record` ended `SIGNOFF PASS degu_chn-meco: 30 passed`,
 and the candidate's `make signoff FLOW_CORES=8`, which now builds release 1.2 and the change and
-signs off all three designs, is recorded in r32.
+signs off all three designs, ended `signoff: 24 steps, 0 failed` with SIGNOFF PASS on chn_part
+(29), degu_chn (30) and degu_chn-meco (31), one step of it rerun alone after a race that is now
+fixed (r32). CI on a clean clone of 0d63207 passed 17 parts in 766 s (12.8 min) at a mean
+1-minute load of 12.5.
 
 | target | 1.2 (r31) | 1.3 candidate (r32) |
 |---|---|---|
