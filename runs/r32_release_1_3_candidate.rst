@@ -129,7 +129,18 @@ What failed on the way
 The report lines of release 1.2 that were listed as weaknesses are mended, and both levels' ECO
 stages were rebuilt with them: ``eco.odb`` came out byte-identical to r31's at both levels, so
 no later stage reran, and sign-off on the rebuild gave the same verdicts and figures
-(``SIGNOFF PASS chn_part: 29 passed``, ``SIGNOFF PASS degu_chn: 30 passed``).
+(``SIGNOFF PASS chn_part: 29 passed``, ``SIGNOFF PASS degu_chn: 30 passed``). The top's slew
+step now logs the worst input of each driver, for example::
+
+    Slew: u_part0 (chn_part) cannot be raised, for _5689_/B 304.9 ps, the worst of 4 inputs over 288 ps (under the limit)
+
+where r31's log named ``_5823_/B 291.1 ps``. ``make hold-classes HOLD_DB_DIR=build`` gives the
+same tables as in r31 but for the routed level's last column, which now counts the hold cells of
+final.odb that route.odb lacks: 336 in the partition and 2 at the top (0 and 0 before, by name),
+and 6 and 0 on release 1.0's reference build, whose routed ECO named its cells ``eco_hold_*``.
+The clock checks' new rule was tried on release 1.2's top with two spare flops put on an hclk
+leaf (counted, 141 hclk sinks), on a data net and on another tie net (both failed); these were
+one-off cases and are not kept as bad inputs.
 
 Stage times
 -----------
