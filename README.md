@@ -43,6 +43,10 @@ Open weaknesses:
 - The drc check of the sign-off command runs the deck on a sample of windows (150 of 748 at the
   top), so a pass is no proof that a rule holds everywhere.
 - The SRAM views are typical only, so SRAM timing, IR drop and power are estimates.
+- The clock checks' rule that counts a spare flop once its clock leaves the tie net was tried on
+  one-off cases only (r32); no bad input of it is kept.
+- The floorplan check still fails any spare input off its tie, which is right for the placed
+  databases it reads, but it cannot be pointed at a database after a metal-only change.
 
 ### RTL freeze
 
