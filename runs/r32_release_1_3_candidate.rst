@@ -102,6 +102,11 @@ alone with ``make signoff-step-meco-checks-scan-degu_chn`` before the run ended 
 chains, 22,034 flops), so the run's last line, ``signoff: 24 steps, 0 failed``, counts that
 rerun, not the first attempt. The release run will show the step in one pass.
 
+``make -j3 signoff-release SIGNOFF_THREADS=4`` on the same build (01:46 to 02:33) ended
+``SIGNOFF PASS chn_part: 29 passed``, ``SIGNOFF PASS degu_chn: 30 passed`` and
+``SIGNOFF PASS degu_chn-meco: 31 passed``, the lock compared in each. These are the candidate's
+release bars, not the release run's.
+
 CI on a clean clone of 0d63207 with an empty HOME (``make ci``, beside the candidate's sign-off
 runs): ``ci: 17 passed, 0 failed`` in 766 s, at a 1-minute load of mean 12.5 and at most 18.6.
 The new part, meco-bench, took 235 s.
@@ -159,4 +164,6 @@ Open
 ----
 
 The release run, one ``make signoff`` from a clean clone with the specification's lock beside it
-and then ``--release`` on all three designs, is still to be made.
+and then ``--release`` on all three designs, is still to be made. From the stage times of r31 and
+this run it needs about four hours: 184 min for release 1.2 as in r31, about 13 min for the change
+and its views, and the change's sign-off (44 min with its mutants) beside the top's.

@@ -263,7 +263,8 @@ Status: candidate signed off, release run not made (r32, commit 259323e and late
 and the candidate's `make signoff FLOW_CORES=8`, which now builds release 1.2 and the change and
 signs off all three designs, ended `signoff: 24 steps, 0 failed` with SIGNOFF PASS on chn_part
 (29), degu_chn (30) and degu_chn-meco (31), one step of it rerun alone after a race that is now
-fixed (r32). CI on a clean clone of 0d63207 passed 17 parts in 766 s (12.8 min) at a mean
+fixed (r32). `make signoff-release` on the same build passed on all three designs (29, 30 and 31
+checks, the lock compared). CI on a clean clone of 0d63207 passed 17 parts in 766 s (12.8 min) at a mean
 1-minute load of 12.5.
 
 | target | 1.2 (r31) | 1.3 candidate (r32) |
