@@ -132,7 +132,7 @@ ci-signoff-coverage:
 	$(call ci_part,signoff-coverage,$(CI_SIGNOFF) signoff/degu_chn.toml --only coverage -j 2 --out $(BUILD)/signoff/ci_coverage)
 
 ci-checks-rtl:
-	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad sweep-1v0-fails)
+	$(call ci_part,checks-rtl,$(MAKE) -S checks-xcheck checks-xcheck-bad checks-clock-spares checks-clock-spares-bad sweep-1v0-fails)
 
 ci-proofs:
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)

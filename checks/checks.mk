@@ -34,10 +34,10 @@ define checks_bad
 endef
 
 .PHONY: checks checks-bad checks-xcheck checks-xcheck-bad checks-slvt checks-slvt-bad checks-slvt-degu_chn \
-  checks-scan checks-scan-bad checks-scan-degu_chn
+  checks-scan checks-scan-bad checks-scan-degu_chn checks-clock-spares checks-clock-spares-bad
 
-checks: checks-xcheck checks-slvt checks-scan
-checks-bad: checks-xcheck-bad checks-slvt-bad checks-scan-bad
+checks: checks-xcheck checks-slvt checks-scan checks-clock-spares
+checks-bad: checks-xcheck-bad checks-slvt-bad checks-scan-bad checks-clock-spares-bad
 
 # four-state reset check of the RTL
 $(CHECKS_DIR)/gate_hold.vpi: checks/gate_hold.c
@@ -62,6 +62,21 @@ checks-xcheck: $(CHECKS_DIR)/xcheck.vvp $(CHECKS_DIR)/gate_hold.vpi
 
 checks-xcheck-bad: $(CHECKS_DIR)/xcheck_bad.vvp $(CHECKS_DIR)/gate_hold.vpi
 	$(call checks_bad,xcheck_bad,120,vvp -n -M$(CHECKS_DIR) -mgate_hold $(CHECKS_DIR)/xcheck_bad.vvp,'control bits unknown' 'clock gates never saw')
+
+# The clock sink rule that the clock checks and the hand-off clock report share, on small netlists:
+# a spare flop on a clock net counts as a sink, one on its cluster's tie net or open does not
+# (good), and one on any other net is an unclocked sink, which fails the checks (bad).
+CHECKS_CASE_LIBRARIES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+CHECKS_CLOCK_SPARES = env SPARE_PREFIX=spare_ CASE_LIBRARIES="$(CHECKS_CASE_LIBRARIES)" \
+  sta -no_splash -exit tests/cases/checks_clock_spares.tcl
+
+checks-clock-spares:
+	$(call checks_run,clock_spares,60,env CASE_NETLIST=tests/cases/checks_clock_spares_good.v CASE_SINKS=2 $(CHECKS_CLOCK_SPARES))
+
+checks-clock-spares-bad:
+	$(call checks_bad,clock_spares_bad,60,env CASE_NETLIST=tests/cases/checks_clock_spares_bad.v CASE_SINKS=1 $(CHECKS_CLOCK_SPARES),\
+	  'spare_00_flop0/CLK' 'spare_00_flop1/CLK' 'spare_01_flop0/CLK')
 
 # SLVT share and utilization of a placed or routed database
 checks-slvt:

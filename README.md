@@ -43,8 +43,9 @@ Open weaknesses:
 - The drc check of the sign-off command runs the deck on a sample of windows (150 of 748 at the
   top), so a pass is no proof that a rule holds everywhere.
 - The SRAM views are typical only, so SRAM timing, IR drop and power are estimates.
-- The clock checks' rule that counts a spare flop once its clock leaves the tie net was tried on
-  one-off cases only (r32); no bad input of it is kept.
+- The clock checks' rule that counts a spare flop once its clock leaves the tie net has kept
+  cases on small netlists only (`checks-clock-spares`, `checks-clock-spares-bad`); on the routed
+  tops it was tried in one-off cases (r32).
 - The floorplan check still fails any spare input off its tie, which is right for the placed
   databases it reads, but it cannot be pointed at a database after a metal-only change.
 
@@ -302,7 +303,7 @@ because a part it needs has failed, fails CI, and the last line counts the parts
 | unit | the unit benches | |
 | signoff-design | `signoff run signoff/degu_chn.toml --only lock,design` | |
 | signoff-bench, signoff-mutants, signoff-coverage | one `signoff run --only` each, in build/signoff/ci_GROUP, the mutants on 8 cores | |
-| checks-rtl | the four-state reset check and its bad input | |
+| checks-rtl | the four-state reset check and its bad input, the clock sink rule for spare flops on its good and bad netlists | |
 | flow-global_place | `chn_part` from RTL through global placement, with the scan chains stitched | |
 | flow-place | detail placement of `chn_part` | flow-global_place |
 | flow-top-synth | the partition's views from its global placement, then the top's synthesis | flow-global_place |
@@ -353,6 +354,7 @@ The project's own checks, each seen to fail on its bad input:
 | SLVT share and utilization | `checks-slvt`, `checks-slvt-degu_chn` | an overfull, all-SLVT copy, tests/cases/checks_slvt_overfull.py |
 | scan shift through every chain | `checks-scan`, `checks-scan-degu_chn` | broken and mixed chains, tests/cases/checks_scan_faults.py |
 | flat timing across the hierarchy | `checks-flat` | a partition SPEF without a Gray bit's net or missing altogether, and detours of 40, 300 and 600 fF on a Gray bit, a partition input and a partition clock pin, tests/cases/checks_flat_spef_edit.py |
+| clock sink rule for spare flops, shared by the clock checks and the hand-off clock report | `checks-clock-spares` | spare flops clocked from a data net, from a net named as a tie net but driven outside the spares, and from a spare tie cell's net of another name, tests/cases/checks_clock_spares_bad.v; `make checks-clock-spares-bad` fails. The good netlist fails when every spare flop is left out (tried once by hand) |
 | core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
