@@ -178,7 +178,7 @@ ci-checks-placed: ci-flow-place
 SIGNOFF_STEPS = signoff-chn_part checks-power meco-checks-power signoff-degu_chn signoff-degu_chn_meco \
   checks-scan-degu_chn meco-checks-scan-degu_chn checks-flat meco-checks-flat checks-clocks meco-checks-clocks \
   checks-gray meco-checks-gray checks-xcheck meco-checks-xcheck checks-slvt checks-slvt-degu_chn \
-  meco-checks-slvt-degu_chn meco-pins checks-scan checks-bad checks-flat-bad checks-power-bad meco-bench-1v2-fails
+  meco-checks-slvt-degu_chn meco-pins meco-pins-bad checks-scan checks-bad checks-flat-bad checks-power-bad meco-bench-1v2-fails
 SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps

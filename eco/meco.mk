@@ -123,11 +123,33 @@ $(addprefix meco-checks-,$(MECO_CHECKS)): meco-checks-%: $(MECO_BUILD)/sources.d
 
 # The pins of the changed top must equal release 1.2's, line for line below the heading, which
 # names the database.
-meco-pins: $(MECO_HANDOFF)/degu_chn.lef $(HANDOFF)/degu_chn/degu_chn.pins.txt
-	@old=$$(grep -vc '^#' $(HANDOFF)/degu_chn/degu_chn.pins.txt); \
-	if [ "$$old" -gt 0 ] && diff <(grep -v '^#' $(HANDOFF)/degu_chn/degu_chn.pins.txt) <(grep -v '^#' $(MECO_HANDOFF)/degu_chn.pins.txt); then \
+# $(call meco_pins_compare,RELEASE_1_2_TABLE,CHANGED_TABLE)
+define meco_pins_compare
+	@old=$$(grep -vc '^#' $(1)); \
+	if [ "$$old" -gt 0 ] && diff <(grep -v '^#' $(1)) <(grep -v '^#' $(2)); then \
 	  echo "pins of degu_chn_meco: $$old lines, equal to release 1.2's"; \
 	else echo "FAIL: the pins of degu_chn_meco differ from release 1.2's"; exit 1; fi
+endef
+
+meco-pins: $(MECO_HANDOFF)/degu_chn.lef $(HANDOFF)/degu_chn/degu_chn.pins.txt
+	$(call meco_pins_compare,$(HANDOFF)/degu_chn/degu_chn.pins.txt,$(MECO_HANDOFF)/degu_chn.pins.txt)
+
+# bad input: the changed top's table with one pin moved by 1 nm in x, which must fail the compare
+MECO_PINS_BAD = $(MECO_BUILD)/checks/pins_moved.txt
+.PHONY: meco-pins-bad meco-pins-bad-compare
+meco-pins-bad: $(MECO_HANDOFF)/degu_chn.lef $(HANDOFF)/degu_chn/degu_chn.pins.txt
+	@mkdir -p $(dir $(MECO_PINS_BAD))
+	awk '!/^#/ && $$1 != "port" && !done { x = $$4; i = index($$0, " " x " "); \
+	  $$0 = substr($$0, 1, i) sprintf("%.4f", x + 0.001) substr($$0, i + 1 + length(x)); done = 1 } { print }' \
+	  $(MECO_HANDOFF)/degu_chn.pins.txt >$(MECO_PINS_BAD)
+	@if $(MAKE) --no-print-directory meco-pins-bad-compare >$(MECO_PINS_BAD:.txt=.log) 2>&1; then \
+	  echo "bad case meco-pins: the moved pin passed (see $(MECO_PINS_BAD:.txt=.log))"; exit 1; \
+	elif grep -q '^FAIL: the pins of degu_chn_meco differ' $(MECO_PINS_BAD:.txt=.log); then \
+	  echo "bad case meco-pins: fails as it must"; grep '^[<>]' $(MECO_PINS_BAD:.txt=.log); \
+	else echo "bad case meco-pins: failed without the compare's verdict (see $(MECO_PINS_BAD:.txt=.log))"; exit 1; fi
+
+meco-pins-bad-compare:
+	$(call meco_pins_compare,$(HANDOFF)/degu_chn/degu_chn.pins.txt,$(MECO_PINS_BAD))
 
 # layout picture of the change: the used clusters' cells and the new nets highlighted
 .PHONY: meco-picture

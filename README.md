@@ -360,7 +360,7 @@ The project's own checks, each seen to fail on its bad input:
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
 | hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
 | mutants that no port shows | `proofs` | a visible mutant for each harness, from tests/formal/mutants.py |
-| pins of the changed top equal to release 1.2's | `meco-pins` | a pin table with one coordinate changed (seen to fail by hand in r32, not kept as a target) |
+| pins of the changed top equal to release 1.2's | `meco-pins` | the changed top's pin table with one pin moved by 1 nm; `make meco-pins-bad` fails (a step of `make signoff`) |
 | release 1.3's bench fails on release 1.2's RTL through the flag's cases alone | `meco-bench-1v2-fails` | the bench without its patch, and the flag's lines without their prefix (seen to fail in r32) |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
