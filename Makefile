@@ -183,7 +183,7 @@ SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
-signoff: handoff meco-handoff
+signoff: handoff meco-handoff meco-synth
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi meco-check-tools
 	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \

@@ -111,7 +111,7 @@ MECO_CHECKS = xcheck slvt-degu_chn scan-degu_chn flat clocks gray power
 
 .PHONY: meco-check-tools meco-pins $(addprefix meco-checks-,$(MECO_CHECKS))
 
-signoff-degu_chn_meco:
+signoff-degu_chn_meco: $(MECO_TOP)/synth.v
 	signoff run signoff/degu_chn_meco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/degu_chn_meco
 
 # shared by the checks that make signoff runs side by side
