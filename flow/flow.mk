@@ -24,9 +24,12 @@ FLOW_ECO_CORNERS = slow fast typical
 FLOW_TIMES = build/flow_times.log
 
 # $(call flow_sum,SUM_FILE,ORFS_COMMAND,VARIABLES,FILES)
+# The variables go to a file of each process's own and replace SUM_FILE.vars by rename, since the
+# steps of make signoff walk the same stages side by side: two shells writing one file through '>'
+# interleaved their lines, the sum changed, and three steps rebuilt stages at once.
 define flow_sum
 	@mkdir -p $(dir $(1))
-	@$(2) -s $(addprefix print-,$(3)) >$(1).vars
+	@$(2) -s $(addprefix print-,$(3)) >$(1).vars.$$$$ && mv -f $(1).vars.$$$$ $(1).vars
 	@$(FLOW_SUM) $(1) $(1).vars $(4)
 endef
 
