@@ -337,3 +337,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - 0 router violations, 0 checker markers, sign-off drc passed
      - 1,157.61 um2, 7,903 cells, 0 added, 29 nets rerouted
      - r32_release_1_3_candidate.rst
+   * - r33
+     - all three
+     - 1.3 clean release run: chn_part and degu_chn SIGNOFF PASS (29, 30), degu_chn-meco failed without the patched synthesis; with it on the same clone, PASS 29, 30 and 31
+     - +59.9 (sign-off, SS)
+     - 0
+     - +7.9 sign-off, +5.6 flat
+     - 0
+     - sign-off drc passed
+     - databases and netlists byte-equal to r32's
+     - r33_release_1_3.rst

@@ -21,9 +21,15 @@ Release 1.3 is a metal-only change of release 1.2's top that adds `HSTATUS.CORE_
 sticky record of a core reset (Release 1.3 below). Its candidate is signed off:
 `SIGNOFF PASS degu_chn-meco: 30 passed` with `--record`, every own check of the changed top
 passed, and both levels of release 1.2 passed again on the same build
-([runs/r32_release_1_3_candidate.rst](runs/r32_release_1_3_candidate.rst)). The release run, one
-`make signoff` from a clean clone with the specification's lock compared and `--release` on all
-three designs, has not been made yet, so release 1.3 is not released.
+([runs/r32_release_1_3_candidate.rst](runs/r32_release_1_3_candidate.rst)). The first clean
+release run, one `make signoff` from a clean clone of 2d57108 with the specification's lock
+compared, rebuilt both levels and the change byte-equal to the candidate and passed chn_part (29)
+and degu_chn (30), but failed the changed top's sign-off: `make signoff` did not build the patched
+top's synthesis, which only the candidate build held. 5bb15ce builds it; `make signoff` on the
+same clone then passed all three designs (31 for degu_chn-meco) and failed one step on a race
+between steps, which 5f40bc4 removes
+([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)). One clean run at 5f40bc4 or later is
+still to be made, so release 1.3 is not released.
 
 Release 1.2 is signed off and released ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst)):
 both levels laid out again from release 1.1's RTL with far fewer hold cells and with spare cells.
@@ -259,7 +265,12 @@ and the base layers, V0, V5 to V9 and M6 to M9 are unchanged. Its sign-off confi
 `signoff/degu_chn_meco.toml` (name `degu_chn-meco`), with a `[frozen]` table against release
 1.2's final database. `make` writes its views into build/handoff/degu_chn_meco/.
 
-Status: candidate signed off, release run not made (r32, commit 259323e and later).
+Status: candidate signed off, clean release run not passed yet (r32, r33). The first clean run
+(r33, a clone of 2d57108) reproduced the candidate's databases and netlists and passed 23 of its
+24 steps; the changed top's sign-off lacked the patched synthesis. With 5bb15ce and 5f40bc4, one
+clean `make signoff` and `make -j3 signoff-release` are still to be made.
+
+Candidate (r32, commit 259323e and later):
 `signoff run signoff/degu_chn_meco.toml --record` ended `SIGNOFF PASS degu_chn-meco: 30 passed`,
 and the candidate's `make signoff FLOW_CORES=8`, which now builds release 1.2 and the change and
 signs off all three designs, ended `signoff: 24 steps, 0 failed` with SIGNOFF PASS on chn_part
