@@ -5,8 +5,10 @@ The release run of release 1.3: one ``make signoff`` from a clean clone with an 
 and an empty HOME, standing where the specification's lock is beside it, then ``--release`` on
 all three designs. The clean run rebuilt release 1.2 and the change exactly, and every step but
 the changed top's sign-off passed: that step found the patched top's synthesis missing, since
-``make signoff`` did not build it. 5bb15ce adds it to ``make signoff``; the same clone, updated
-to 5bb15ce, then ran ``make signoff`` again, which rebuilt only that synthesis.
+``make signoff`` did not build it. 5bb15ce adds it to ``make signoff``. The same clone, updated
+to 5bb15ce, then ran ``make signoff`` again: all three designs passed sign-off, and one step
+failed on a race between steps that 5f40bc4 removes. ``--release`` on the clone then passed on
+all three designs. The clean run that release 1.3 needs is still to be made.
 
 Clean run at 2d57108
 --------------------
@@ -23,8 +25,8 @@ It started at 02:47 and ended after 184 min::
     SIGNOFF FAIL degu_chn-meco (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: antenna, rebuilt, faults
     signoff: 24 steps, 1 failed
 
-``lock`` passed in all three runs (the r31 release run compared none). The three groups of the
-changed top failed on one missing file::
+``lock`` passed in all three runs (the r31 release run compared none). Three groups of the
+changed top stopped on one missing file, and ``record`` then lacked a figure::
 
     ERROR size         0 of 1 items passed, 0 s
             error run: files.synth: there is no file build/meco/degu_chn/synth.v
@@ -43,19 +45,19 @@ them.
 
 The clean build equals the candidate build (sha256 of each file):
 
-==========================================  =========
-file                                        candidate
-==========================================  =========
-build/chn_part/final.v, final.odb           equal
-build/chn_part/abstract/chn_part_{slow,fast}.lib  equal
-build/degu_chn/final.v, final.odb           equal
-build/degu_chn/abstract/degu_chn_fast.lib   equal
-build/meco/degu_chn/eco.odb                 equal
-==========================================  =========
+=================================================  =========
+file                                               candidate
+=================================================  =========
+build/chn_part/final.v, final.odb                  equal
+build/chn_part/abstract/chn_part_slow.lib, _fast   equal
+build/degu_chn/final.v, final.odb                  equal
+build/degu_chn/abstract/degu_chn_fast.lib          equal
+build/meco/degu_chn/eco.odb                        equal
+=================================================  =========
 
 The three GDS files (chn_part, degu_chn, the changed top) have the candidate's sizes, and a walk
-over their records found differences only in the BGNLIB and BGNSTR records (1 and 198, 218,
-218), which hold the date stamps. The sign-off figures repeat r31's and r32's: partition setup +33.2 ps, hold +7.5 ps,
+over their records found differences only in records that hold date stamps: the BGNLIB record and 198, 218 and
+218 BGNSTR records. The sign-off figures repeat r31's and r32's: partition setup +33.2 ps, hold +7.5 ps,
 20.866 mW, 5,123.8 um^2; top +59.9 ps, +7.9 ps, 90.717 mW, 1,157.6 um^2; changed top +59.9 ps,
 +7.9 ps, 90.72 mW, 1,157.6 um^2.
 
@@ -91,8 +93,8 @@ synthesis (10 s and 18 s). Every sign-off run passed, with the lock compared::
 The failed step was the new ``meco-pins-bad``, and not on its compare. Three steps
 (``meco-pins``, ``meco-pins-bad`` and ``signoff-degu_chn_meco``, which now names the synthesis)
 walked the same stage sums side by side. Each wrote a stage's variables with ``>`` into one
-``.vars`` file, and two of those writes interleaved: build/degu_chn/floorplan.sum.vars held its
-last eight lines twice. The sum changed, and the steps rebuilt chn_part's elaboration and
+``.vars`` file, and two of those writes interleaved: build/degu_chn/floorplan.sum.vars began
+with a copy of its last eight lines. The sum changed, and the steps rebuilt chn_part's elaboration and
 synthesis and the top's floorplan at the same time. One floorplan run failed (``degu_chn floorplan
 44 s exit 2``, a log file moved away by the other) and failed the step; the other passed. Every
 rebuilt file came out byte-equal to the candidate's (chn_part's elaborated design, synth.v and
@@ -112,7 +114,16 @@ byte-equal again), and ended::
 Release bars
 ------------
 
-The release bars on the clone at 5f40bc4 (``make -j3 signoff-release SIGNOFF_THREADS=4``, from 07:07) are running as this record is written; chn_part ended ``SIGNOFF PASS chn_part: 29 passed``.
+The release bars ran on the clone at 5f40bc4 with an empty HOME
+(``make -j3 signoff-release SIGNOFF_THREADS=4``, 07:07 to 07:39), the lock compared in each::
+
+    SIGNOFF PASS chn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS degu_chn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS degu_chn-meco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They read the files of the clean build, with the patched synthesis that the rerun added and the
+byte-equal files that the race rebuilt. They do not stand in for the clean run that release 1.3
+needs, since that run did not pass.
 
 What is not done
 ----------------
@@ -122,4 +133,4 @@ three designs and every step passed, then ``--release`` on all three. The clean 
 failed the changed top's sign-off for the missing synthesis. The run at 5bb15ce on the same clone
 passed all three sign-off runs but failed one step on the race, and it was not a clean run. One
 clean ``make signoff`` at 5f40bc4 or later is still to be made (about 3 hours 5 minutes on this
-machine), then ``make -j3 signoff-release`` (about 50 minutes).
+machine), then ``make -j3 signoff-release`` (32 minutes here).

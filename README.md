@@ -27,8 +27,8 @@ compared, rebuilt both levels and the change byte-equal to the candidate and pas
 and degu_chn (30), but failed the changed top's sign-off: `make signoff` did not build the patched
 top's synthesis, which only the candidate build held. 5bb15ce builds it; `make signoff` on the
 same clone then passed all three designs (31 for degu_chn-meco) and failed one step on a race
-between steps, which 5f40bc4 removes
-([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)). One clean run at 5f40bc4 or later is
+between steps, which 5f40bc4 removes; `make -j3 signoff-release` on that clone passed all three
+(29, 30, 31) ([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)). One clean run at 5f40bc4 or later is
 still to be made, so release 1.3 is not released.
 
 Release 1.2 is signed off and released ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst)):
