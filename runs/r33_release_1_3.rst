@@ -134,3 +134,11 @@ failed the changed top's sign-off for the missing synthesis. The run at 5bb15ce 
 passed all three sign-off runs but failed one step on the race, and it was not a clean run. One
 clean ``make signoff`` at 5f40bc4 or later is still to be made (about 3 hours 5 minutes on this
 machine), then ``make -j3 signoff-release`` (32 minutes here).
+
+CI
+--
+
+``.ci/run`` on a clean clone of 7db6482 with an empty HOME: ``ci: 17 passed, 0 failed`` in
+533 s (8.9 min), with the 1-minute load sampled every 30 s at a mean of 5.0 and a maximum of 10.2.
+The checks-rtl part ran the clock sink rule's good and bad netlists (``clock_spares: exit 0``,
+``bad case clock_spares_bad: fails as it must``).
