@@ -478,30 +478,31 @@ plan as first written, with the run that covers each.
      - The change is a stage of its own on the signed-off final database, which is also the
        ``[frozen]`` start, and routes only the changed nets with every other wire held.
      - ``frozen`` and ``goals`` of ``degu_chn-meco`` in r32 (29 nets rerouted, every other net
-       identical)
+       identical) and in the release run r34
    * - S2
      - The bench checks ``HSTATUS`` = 0 after reset in every run and ERROR on a write to it, so
        every run fails on the patched RTL, and sign-off allows no thirteenth run.
      - The new cases go into the ahb run, and the bench patch changes the three old checks. Idle
        power runs the patched bench.
-     - sign-off bench and gatesim of ``degu_chn-meco`` in r32, ``make meco-checks-power``, and
-       ``meco-bench-1v2-fails`` in CI
+     - sign-off bench and gatesim of ``degu_chn-meco`` in r32 and r34, ``make
+       meco-checks-power``, and ``meco-bench-1v2-fails`` in CI and in r34
    * - S3
      - The clock checks and the hand-off clock report drop every spare by name, so the two live
        hclk flops are never counted.
      - Only spare flops whose clock is still tied are left out, and the integration notes name
        the two as hclk sinks.
      - r32: the first hand-off clock report on the changed top failed with 141 hclk sinks
-       reached and 139 timed; ``make meco-checks-clocks`` and the report after the fix
+       reached and 139 timed; ``make meco-checks-clocks`` and the report after the fix, again
+       in r34
    * - S4
      - A cell area goal of 1,157.6 um^2 lies below release 1.2's recorded 1,157.61, so a change
        that adds no cell fails ``goals``.
      - The goal is 1,157.61 um^2, the recorded figure.
-     - ``goals`` of ``degu_chn-meco`` in r32
+     - ``goals`` of ``degu_chn-meco`` in r32 and r34
    * - S5
      - At hclk 250 MHz bit 0 reads 1 for three or four cycles of a 9-cycle reset, and a clear's
        data phase comes at least two cycles after the read that saw it, so a clear timed by a
        read of bit 0 misses the reset on correct RTL.
      - The case holds ``core_rst_n`` low through the clear's data phase, and a clear after bit 0
        has fallen must clear.
-     - the ahb run at 250 MHz, sign-off bench of ``degu_chn-meco`` in r32
+     - the ahb run at 250 MHz, sign-off bench of ``degu_chn-meco`` in r32 and r34

@@ -347,3 +347,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - sign-off drc passed
      - databases and netlists byte-equal to r32's
      - r33_release_1_3.rst
+   * - r34
+     - all three
+     - 1.3 release run: clean ``make signoff`` at a173857, 25 steps, 0 failed; SIGNOFF PASS chn_part 29, degu_chn 30, degu_chn-meco 31 with the lock compared; ``--release`` passed on all three
+     - +59.9 (sign-off, SS)
+     - 0
+     - +7.9 sign-off, +5.6 flat
+     - 0
+     - sign-off drc passed
+     - databases and netlists byte-equal to r32's
+     - r34_release_1_3.rst

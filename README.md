@@ -8,7 +8,7 @@ filter bank and a pipelined FFT, and subtracts each channel's leakage from its t
 top (`degu_chn`) holds the AHB-Lite register port, the prototype coefficient store, the lane
 alignment controller, the AXI4-Stream output merge and two capture buffers.
 
-![degu_chn routed (r31): four partitions in a column on the west side, the top's logic and three SRAMs in the east column, clock nets drawn, power grid hidden](runs/degu_chn_small.png)
+![degu_chn with release 1.3's change (r32, rebuilt byte-equal in r34): four partitions in a column on the west side, the top's logic and three SRAMs in the east column, the used spare clusters and the changed nets highlighted](runs/degu_chn_meco_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -17,19 +17,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.3 is a metal-only change of release 1.2's top that adds `HSTATUS.CORE_RESET_SEEN`, a
-sticky record of a core reset (Release 1.3 below). Its candidate is signed off:
-`SIGNOFF PASS degu_chn-meco: 30 passed` with `--record`, every own check of the changed top
-passed, and both levels of release 1.2 passed again on the same build
-([runs/r32_release_1_3_candidate.rst](runs/r32_release_1_3_candidate.rst)). The first clean
-release run, one `make signoff` from a clean clone of 2d57108 with the specification's lock
-compared, rebuilt both levels and the change byte-equal to the candidate and passed chn_part (29)
-and degu_chn (30), but failed the changed top's sign-off: `make signoff` did not build the patched
-top's synthesis, which only the candidate build held. 5bb15ce builds it; `make signoff` on the
-same clone then passed all three designs (31 for degu_chn-meco) and failed one step on a race
-between steps, which 5f40bc4 removes; `make -j3 signoff-release` on that clone passed all three
-(29, 30, 31) ([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)). One clean run at 5f40bc4 or later is
-still to be made, so release 1.3 is not released.
+Current release: 1.3, signed off and released
+([runs/r34_release_1_3.rst](runs/r34_release_1_3.rst)). Release 1.3 is a metal-only change of
+release 1.2's top that adds `HSTATUS.CORE_RESET_SEEN`, a sticky record of a core reset (Release
+1.3 below). One `make signoff` from a clean clone of a173857, with an empty build/ and an empty
+HOME and the specification's lock compared, rebuilt release 1.2 and the change byte-equal to the
+candidate of r32 and ended `signoff: 25 steps, 0 failed`, with SIGNOFF PASS on chn_part (29),
+degu_chn (30) and degu_chn-meco (31) and every own check passed; `make -j3 signoff-release` on
+the same clone then passed all three designs (r34). The two faults that the first clean run found
+(r33) are fixed in 5bb15ce and 5f40bc4.
 
 Release 1.2 is signed off and released ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst)):
 both levels laid out again from release 1.1's RTL with far fewer hold cells and with spare cells.
@@ -265,10 +261,15 @@ and the base layers, V0, V5 to V9 and M6 to M9 are unchanged. Its sign-off confi
 `signoff/degu_chn_meco.toml` (name `degu_chn-meco`), with a `[frozen]` table against release
 1.2's final database. `make` writes its views into build/handoff/degu_chn_meco/.
 
-Status: candidate signed off, clean release run not passed yet (r32, r33). The first clean run
-(r33, a clone of 2d57108) reproduced the candidate's databases and netlists and passed 23 of its
-24 steps; the changed top's sign-off lacked the patched synthesis. With 5bb15ce and 5f40bc4, one
-clean `make signoff` and `make -j3 signoff-release` are still to be made.
+Status: signed off and released (r34). The clean release run at a173857 (`HOME=$(mktemp -d)
+make signoff FLOW_CORES=8` on a clone with no build/, 198 min on this machine) ended `signoff: 25
+steps, 0 failed`: SIGNOFF PASS chn_part 29, degu_chn 30 and degu_chn-meco 31, the lock compared in
+each, and every own check of both release 1.2 levels and of the changed top passed with their bad
+inputs failing as they must. Its databases, netlists, views and sign-off figures equal the
+candidate's; its GDS files differ only in date stamps. `make -j3 signoff-release
+SIGNOFF_THREADS=4` on the same clone passed all three designs. The first clean run (r33, at
+2d57108) failed the changed top's sign-off for a missing patched synthesis, and a rerun found a
+race between steps; both are fixed (5bb15ce, 5f40bc4). signoff/pending holds no row.
 
 Candidate (r32, commit 259323e and later):
 `signoff run signoff/degu_chn_meco.toml --record` ended `SIGNOFF PASS degu_chn-meco: 30 passed`,
@@ -279,7 +280,7 @@ fixed (r32). `make signoff-release` on the same build passed on all three design
 checks, the lock compared). CI on a clean clone of 0d63207 passed 17 parts in 766 s (12.8 min) at a mean
 1-minute load of 12.5.
 
-| target | 1.2 (r31) | 1.3 candidate (r32) |
+| target | 1.2 (r31) | 1.3 (candidate r32, release run r34) |
 |---|---|---|
 | top setup / hold (sign-off) | +59.9 / +7.9 ps | +59.9 / +7.9 ps (goals +55 / +5) |
 | top power, cell area (sign-off) | 90.72 mW, 1,157.61 um^2 | 90.72 mW, 1,157.61 um^2 (goals 90.82 mW, 1,157.61) |
