@@ -120,3 +120,10 @@ What failed on the way to release 1.3
   ``.vars`` file and rebuilt two stages at once, and one of those builds failed (fixed in
   5f40bc4).
 - This run: none.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 54e656c (this record's first commit) with an empty HOME: ``ci: 17
+passed, 0 failed`` in 772 s (12.9 min), with the 1-minute load sampled every 30 s at a mean of 6.1
+and a maximum of 10.9.
