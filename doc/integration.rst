@@ -175,6 +175,8 @@ Clocks
 * ``hclk`` is 500 MHz, asynchronous to everything else, and enters at the north edge.
 * Every clock must run while its reset is asserted, because each reset also asserts on a clock
   edge.
+* ``core_clk`` must run whenever ``hclk`` runs, because the register port counts on a core edge
+  in every hclk period (plan, Register handshake).
 
 The chip's tree ends at the block's clock pins, and the block's own trees start there. Insertion
 is the late arrival of each sink's active edge at SS with the constraints' 5% derates, and skew is
@@ -401,11 +403,12 @@ after the new alignment is the same as before.
 Setting ALIGN_RELEASE
 ---------------------
 
-Every partition releases when its count copy reaches R = ``ALIGN_RELEASE``. Partition n is
-aligned when its marker has been seen by then, that is when its reading A_n (``ALIGN_ARRIVALn``)
-is at most R. The plan (Release budget) shows that the release stays within eight core cycles of
-the last marker when R lies at most five counts above the latest lane's reading, and that the
-readings of one lane spread over at most six consecutive counts with its phase.
+Every partition releases when its count copy reaches R = ``ALIGN_RELEASE``. Partition n is aligned
+when its marker has been seen by then. For a marker that came after the strobe, that is when its
+reading A_n (``ALIGN_ARRIVALn``) is at most R. The plan (Release budget) shows that the release
+stays within eight core cycles of the last marker when R lies at most five counts above the latest
+lane's reading, and that the readings of one lane spread over at most six consecutive counts with
+its phase.
 
 Readings can be taken with any R. A lane that is late still records its marker when it arrives,
 and an early lane records its marker before its buffer fills. So the procedure is this.
@@ -431,11 +434,11 @@ of the range not seen, and the earliest lane loses the same amount of margin. Th
 R - L_n catches the case where that matters.
 
 With R fixed, the time from the strobe to every output beat is the same on every reset and at every
-arrival phase (plan, Sample schedule and fixed latency). A reading of 1023 (or any reading taken
-before the strobe) means that a marker arrived before the strobe. Such a lane either overflows
-before the release or aligns to a marker of an earlier reference, and then its samples no longer
-line up with the other lanes. A far end that sends a marker after every reference also makes a
-running lane fail on the next marker. With a periodic reference the chip must therefore make the
+arrival phase (plan, Sample schedule and fixed latency). A marker that arrived before the strobe
+records the count at that time, normally 1023 (interface, Register map). Such a lane either
+overflows before the release or aligns to a marker of an earlier reference, and then its samples no
+longer line up with the other lanes. A far end that sends a marker after every reference also makes
+a running lane fail on the next marker. With a periodic reference the chip must therefore make the
 far ends send their markers only after the strobe that follows an arm. The latest marker must also
 be seen before the count reaches 1017, about 0.9 us after the strobe, for R to stay within 1022.
 

@@ -115,7 +115,9 @@ Top ports
      - 1
      - ``core_clk``
      - alignment reference, a pulse of one or more cycles. Counted once per arm, ignored
-       in every state of the alignment controller but ``ARMED`` and in core reset.
+       in every state of the alignment controller but ``ARMED`` and in core reset. A strobe
+       already high when ``ARMED`` is entered is counted then, so for a fixed latency the strobe
+       rises only after ``STATUS.ARMED`` reads 1.
    * - ``m_axis_tdata``
      - out
      - 64
@@ -135,7 +137,7 @@ Top ports
      - out
      - 1
      - ``core_clk``
-     - last beat of a frame (odd beat of channel 63), 0 in core reset
+     - last beat of a frame (odd beat of channel 63), 0 while ``m_axis_tvalid`` is 0
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -364,17 +366,17 @@ coefficient or capture access, the time until a swap takes effect for a swap com
 core-side access that follows another at once, the return of the previous acknowledge to 0. A
 swap command waits about one frame while frames run.
 
-The core executes a request only after its previous acknowledge has fallen, and a request
-withdrawn by ``hresetn`` is abandoned. The core's copy of the request, its read data, the
-acknowledge and its error bit are not reset by a core reset, so an access that the core
-acknowledged before the reset still ends with its own response and data. A request that the core
-sees while it is in reset and has not acknowledged is answered there with ERROR, because nothing
-of it can take effect any more: a setting, command, grant or staged half that meets the first
-reset cycle is not taken. A ``FIR_COEF`` word is acknowledged in the cycle its SRAM write is
-granted, since the write then happens whatever follows. After ``hresetn`` the hclk end raises no new
-request until the acknowledge has been low for 7 hclk cycles, so a core-side access right after
-``hresetn`` waits 11 cycles. The hclk registers run on a clock gate that opens for a ``SCRATCH``
-write, for taking a core-side access's address and then its write data, and in reset.
+The core executes a request only after its previous acknowledge has fallen, and a request withdrawn
+by ``hresetn`` is abandoned. The core's copy of the request, its read data, the acknowledge and its
+error bit are not reset by a core reset, so an access that the core acknowledged before the reset
+still ends with its own response and data. A request that the core sees while it is in reset and has
+not acknowledged is answered there with ERROR, because nothing of it can take effect any more: a
+setting, command, grant or staged half that meets the first reset cycle is not taken. A ``FIR_COEF``
+word is acknowledged in the cycle its SRAM write is granted, since the write then happens whatever
+follows. After ``hresetn`` the hclk end raises no new request until the acknowledge has been low for
+7 hclk cycles, so a core-side access right after ``hresetn`` has about 10 wait states at 500 MHz (an
+11-cycle data phase). The hclk registers run on a clock gate that opens for a ``SCRATCH`` write, for
+taking a core-side access's address and then its write data, and in reset.
 
 During ``hresetn`` the port ignores the bus and drives ``hreadyout`` = 1 and ``hresp`` = 0. A
 transfer may start in the first cycle after ``hresetn`` rises. The core-side settings live in the
@@ -505,9 +507,10 @@ Bits not listed below read as 0 and ignore writes. Reset values of core register
 
 ``CORE_RESET`` follows the core reset through a synchronizer. It rises a few hclk cycles after the
 core reset asserts. In the core domain it stays 1 for 7 core cycles after the core reset ends, and
-the synchronizer adds its delay, so the hclk side sees even the shortest core reset, a pulse of
-9 core cycles (8 ns), for any hclk period up to 8 ns less the synchronizer's window. The bit is not
-sticky. A core-side access is served from the first hclk cycle in which it reads 0.
+the synchronizer adds its delay, so the hclk side sees even a core reset of 9 core cycles (8 ns),
+shorter than the 14.2 ns that a core reset must last (integration notes, Reset ordering). This holds
+for any hclk period up to 8 ns less the synchronizer's window. The bit is not sticky. A core-side
+access is served from the first hclk cycle in which it reads 0.
 
 ``CORE_RESET_SEEN`` is the sticky record of bit 0, added in release 1.3. It is set in every hclk
 cycle in which ``CORE_RESET`` is 1, and also while ``hresetn`` is asserted, because a core reset
@@ -617,8 +620,8 @@ lie in 1 to 1022. A written 0 is stored as 1 and a written 1023 as 1022, because
 at 1023 before a strobe. A change is used at the next release compare.
 
 ``ALIGN_ARRIVALn`` bits 9:0 hold partition n's ``arrival`` and bit 31 its ``arrival_valid``. An arm
-clears bit 31. A reading taken before the strobe shows the count at that time, which is 1023
-unless a strobe came within the last 1023 cycles.
+clears bit 31. A marker recorded before the strobe reads the count at that time, which is 1023
+unless a strobe came within the last 1023 cycles. Bits 9:0 are not specified while bit 31 is 0.
 
 ``CAP_CFG`` holds ``CAP0_PART`` (bits 1:0, the partition that buffer 0 records), ``CAP0_AUTO``
 (bit 4), ``CAP1_MODE`` (bit 8, 1 = one channel), ``CAP1_AUTO`` (bit 12) and ``CAP1_CHANNEL``
@@ -679,7 +682,8 @@ hardware event or a reset can meet another on one address or resource.
    * - ``FIR_SWAP`` or ``EQ_SWAP``, then a coefficient write
      - The swap command completes only after the swap, so the write goes to the new loading bank.
        A write before the command goes to the set that becomes active.
-   * - swap with no frames running (before the first alignment, window closed)
+   * - swap with no frames running (before the first alignment, or with the window closed and,
+       for ``EQ_SWAP``, the last frame drained)
      - takes effect at once and completes
    * - capture recording and an AHB read of the same buffer
      - ERROR. A read of the other buffer is served.
@@ -735,7 +739,9 @@ hardware event or a reset can meet another on one address or resource.
    * - lane reset and the realign handshake
      - The handshake waits until the lane reset has ended, then completes.
    * - lane reset, lock loss or lane error while ``ALIGNED``
-     - ``FAILED``, ``LANE_FAULT[n]`` set, window closed, ``m_axis_tvalid`` 0 at once
+     - ``FAILED``, ``LANE_FAULT[n]`` set, window closed, ``m_axis_tvalid`` 0 at most 16 core
+       cycles after the lane port register takes the faulty block, or after the lane reset
+       asserts
    * - marker before the strobe
      - It is written and recorded with the count at that time (1023 while the count rests). The
        partition aligns if its buffer has not filled by the release, and otherwise reports an

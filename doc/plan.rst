@@ -216,14 +216,15 @@ within one window drop lock and restart the unlocked count, and a window that en
 than 16 clears both counts. After reset the receiver is unlocked with both counts at 0. The lock
 state crosses into the core domain as ``link_up``.
 
-The descrambler is self-synchronizing with the polynomial x^58 + x^39 + 1. Within a block the
-serial order is bit 0 first, and blocks follow one another. For the scrambled bit stream s and
-the data d, d[i] = s[i] ^ s[i-39] ^ s[i-58]. In parallel form, the 58-bit state holds scrambled
-bits 63:6 of the last data block, and bit i of the new block uses state bits for i - 39 < 0 and
-i - 58 < 0. Only data blocks pass through the descrambler and advance its state. Control blocks
-neither pass nor advance it. The state has no reset, because the descrambler is correct again
-after one data block. The far end must therefore send at least one data block before its marker,
-or the first word after the marker is descrambled with a stale state.
+The descrambler is self-synchronizing with the polynomial x^58 + x^39 + 1. Within a block the serial
+order is bit 0 first, and blocks follow one another. For the scrambled bit stream s and the data d,
+d[i] = s[i] ^ s[i-39] ^ s[i-58]. In parallel form, the 58-bit state holds scrambled bits 63:6 of the
+last data block, and bit i of the new block uses state bits for i - 39 < 0 and i - 58 < 0. Only data
+blocks pass through the descrambler and advance its state. Control blocks neither pass nor advance
+it. Unlike clause 49, the far end scrambles data block payloads only: control blocks, the marker
+among them, are sent unscrambled and do not advance its scrambler. The state has no reset, because
+the descrambler is correct again after one data block. The far end must therefore send at least one
+data block before its marker, or the first word after the marker is descrambled with a stale state.
 
 ``lane_rx`` has three states.
 
@@ -335,7 +336,8 @@ Sequence
      - by ``CMD.ARM`` from any other state. ``ALIGNED``, ``LANE_FAULT``, ``ALIGN_LATE`` and the
        window are cleared. ``realign_req`` rises to all four partitions.
      - when all four ``realign_ack`` have been seen at 1 and then, after ``realign_req`` falls,
-       at 0
+       at 0. The handshake ends at most 64 core cycles after the arm, or after every lane reset
+       has ended.
    * - ``ARMED``
      - when the realign handshake is complete
      - by a registered ``align_strobe``, which clears the count
@@ -421,9 +423,10 @@ consecutive counts. When the ends of that range fall close to core edges, the sy
 resolve either way and adds a sixth. The readings of one lane therefore spread over at most six
 consecutive counts.
 
-A partition is aligned exactly when A <= R. The release is within budget when R - A <= 5 for the
-latest lane, because the write came at most 3 cycles before it was seen and 5 + 3 = 8. The
-integration notes turn these two conditions into the rule for choosing R from the readings.
+A partition whose marker came after the strobe is aligned exactly when A <= R. The release is within
+budget when R - A <= 5 for the latest lane, because the write came at most 3 cycles before it was
+seen and 5 + 3 = 8. The integration notes turn these two conditions into the rule for choosing R
+from the readings.
 
 First pop and drift
 ~~~~~~~~~~~~~~~~~~~
@@ -635,7 +638,8 @@ writes always go to the loading bank, so they never disturb the frames that are 
 runs, the store reads the active bank once per sample slot, and register accesses to the loading
 bank take the other cycle of the slot. While no frame is broadcast, register accesses may take
 any cycle. A FIR swap (``CMD.FIR_SWAP``) takes effect at the next input frame boundary, so all 64
-branches of a frame come from one bank, or at once while the broadcast is idle.
+branches of a frame come from one bank, or at once while no frame is run (before the first
+alignment, or with the window closed).
 
 Each partition's ``leak_eq`` keeps two equalizer sets in a single-port 128x64 SRAM at address
 {bank, channel}. It reads the active set on one cycle of every sample slot and writes on the
@@ -809,12 +813,16 @@ flops behind a closed gate.
      - ``core_rst_n``
      - datapath control (valid bits, counters, equalizer bank bit, gate control)
 
-The top's core logic has one domain from ``core_rst_n``. Datapath data registers, SRAM contents,
-the coefficient staging registers and the descrambler state are never reset. The two pointers of
-an elastic buffer are always cleared together, because each lane reset also reaches the read
-side and the core reset also reaches the lane side. A Gray pointer therefore never jumps by more
-than one bit. A reset asserts only while its clock runs, so every clock must run while its reset
-is asserted.
+The top's core logic has one domain from ``core_rst_n``. Datapath data registers, SRAM contents, the
+coefficient staging registers and the descrambler state are never reset. The two pointers of an
+elastic buffer are not cleared together. A reset clears the two sides through separate
+synchronizers, and at every arm the lane side clears its Gray pointer from any value to 0 in one
+lane edge, several core cycles after the read side has cleared its own. The read side therefore
+holds its pointer clear while ``realign_req`` is 1 and trusts the buffer only after the four-phase
+handshake. The lane side's acknowledge comes back through the status synchronizer after the lane
+side has cleared its pointer, so the synchronized pointer has settled at 0 before the read side
+looks at it again. A reset asserts only while its clock runs, so every clock must run while its
+reset is asserted.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -837,10 +845,10 @@ is asserted.
      - Lane N's lane side loses lock and clears, and partition N's read side clears and reports
        ``lane_fault``. Partition N's datapath and every other partition carry on. If the top is
        ``ALIGNED`` it goes to ``FAILED`` with ``LANE_FAULT[N]`` set, the window closes, and
-       ``m_axis_tvalid`` falls at once. A new arm and strobe realign all four lanes once lane N
-       has locked again. A lane reset during the realign handshake only delays the handshake
-       until the reset ends. During ``ARMED`` or ``WAIT_RELEASE`` it is harmless as long as it ends
-       before the lane's marker arrives.
+       ``m_axis_tvalid`` falls (interface, Requests that meet). A new arm and strobe realign all
+       four lanes once lane N has locked again. A lane reset during the realign handshake only
+       delays the handshake until the reset ends. During ``ARMED`` or ``WAIT_RELEASE`` it is
+       harmless as long as it ends before the lane's marker arrives.
    * - ``hresetn``
      - The AHB slave, the hclk end of the register handshake and ``SCRATCH`` clear. The core keeps
        every setting and runs on. A core-side access that was waiting is abandoned. The core end
@@ -932,7 +940,7 @@ period holds at least one core edge (the specification's clocks give 2.25). The 
 of its edges, so within 3 hclk periods, and the hclk end raises no new request until ``ack_sync``
 has been low for 7 hclk cycles. With the core clock stopped, the hclk end could settle, raise a
 new request and take the old acknowledge for its answer. A core clock that stops while an access
-waits holds the bus until it runs again.
+waits holds the bus until it runs again, as long as ``hresetn`` stays high.
 
 The rule is proven with SymbiYosys over ``ahb_regs`` and ``core_regs`` as the top joins them
 (``tests/formal/register_port.sby``, run by ``make proofs``). Every instant of the proof's global

@@ -367,7 +367,7 @@ The project's own checks, each seen to fail on its bad input:
 | scan shift through every chain | `checks-scan`, `checks-scan-degu_chn` | broken and mixed chains, tests/cases/checks_scan_faults.py |
 | flat timing across the hierarchy | `checks-flat` | a partition SPEF without a Gray bit's net or missing altogether, and detours of 40, 300 and 600 fF on a Gray bit, a partition input and a partition clock pin, tests/cases/checks_flat_spef_edit.py |
 | clock sink rule for spare flops, shared by the clock checks and the hand-off clock report | `checks-clock-spares` | spare flops clocked from a data net, from a net named as a tie net but driven outside the spares, and from a spare tie cell's net of another name, tests/cases/checks_clock_spares_bad.v; `make checks-clock-spares-bad` fails. The good netlist fails when every spare flop is left out (tried once by hand) |
-| core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin (no longer distinct: the routed design already misses core skew) |
+| core, lane and hclk insertion delay and skew | `checks-clocks` | 600 fF on a partition's clock pin |
 | Gray pointer bus spread and delay | `checks-gray` | 40 fF on one Gray bit of one copy |
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
 | hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
