@@ -1,12 +1,13 @@
-# Release 1.3: HSTATUS.CORE_RESET_SEEN
+# Release 1.3: HSTATUS.CORE_RESET_SEEN, and the arrival record of late lanes
 #
-# Release 1.2's RTL and testbench stay as they are. The patches eco/hstatus_*.patch apply in name
-# order to a copy of rtl/ and tb/ under build/meco/, which is the design that
-# designs/degu_chn_meco.json names. The copy is made again whenever the content of the sources or
-# of a patch changes.
+# Release 1.2's RTL and testbench stay as they are. The patches of MECO_PATCHES apply in the order
+# listed to a copy of rtl/ and tb/ under build/meco/, which is the design that
+# designs/degu_chn_meco.json names: the flag and its bench cases, then the partition's record of a
+# late lane's marker and its bench cases, a patch on the bench as the first leaves it. The copy is
+# made again whenever the content of the sources or of a patch changes.
 MECO_BUILD ?= $(BUILD)/meco
 MECO_DESIGN := designs/degu_chn_meco.json
-MECO_PATCHES := $(sort $(wildcard eco/hstatus_*.patch))
+MECO_PATCHES := eco/hstatus_bench.patch eco/hstatus_flag.patch eco/arrival_record.patch eco/arrival_bench.patch
 MECO_ORIGINALS := $(sort $(shell find rtl tb -type f))
 MECO_MODELS := $(addprefix $(MECO_BUILD)/,$(MODELS))
 MECO_BENCH := $(addprefix $(MECO_BUILD)/,$(BENCH_FILES))
