@@ -137,9 +137,10 @@ ci-checks-rtl:
 ci-proofs:
 	$(call ci_part,proofs,$(MAKE) -S proofs proofs-bad)
 
-# release 1.3's bench on its patched RTL, and on release 1.2's RTL, where its new cases must fail
+# the patched bench on the patched RTL, and on the RTL of releases 1.2 and 1.3, where the new cases
+# of releases 1.3 and 1.4 must fail
 ci-meco-bench:
-	$(call ci_part,meco-bench,$(MAKE) -S meco-design meco-sources meco-bench-1v2-fails THREADS=2 && \
+	$(call ci_part,meco-bench,$(MAKE) -S meco-design meco-sources meco-bench-1v2-fails meco-bench-1v3-fails THREADS=2 && \
 	  $(CI_SIGNOFF) signoff/degu_chn_meco.toml --only bench -j 2 --out $(BUILD)/signoff/ci_meco_bench)
 
 # The partition's flow is built by one part at a time. The parts after it name the database they
@@ -175,15 +176,16 @@ ci-checks-placed: ci-flow-place
 # the steps that failed. A level whose misses all stand in signoff/pending ends SIGNOFF OPEN, which
 # counts as passed here. The longest steps come first. The top's sign-off run waits for the
 # partition's, whose whole run its levels check reads.
-SIGNOFF_STEPS = signoff-chn_part checks-power meco-checks-power signoff-degu_chn signoff-degu_chn_meco \
-  checks-scan-degu_chn meco-checks-scan-degu_chn checks-flat meco-checks-flat checks-clocks meco-checks-clocks \
-  checks-gray meco-checks-gray checks-xcheck meco-checks-xcheck checks-slvt checks-slvt-degu_chn \
-  meco-checks-slvt-degu_chn meco-pins meco-pins-bad checks-scan checks-bad checks-flat-bad checks-power-bad meco-bench-1v2-fails
+SIGNOFF_STEPS = signoff-chn_part signoff-chn_part_meco checks-power meco-checks-power signoff-degu_chn \
+  signoff-degu_chn_meco checks-scan-degu_chn meco-checks-scan-degu_chn checks-flat meco-checks-flat checks-clocks \
+  meco-checks-clocks checks-gray meco-checks-gray checks-xcheck meco-checks-xcheck checks-slvt meco-checks-slvt \
+  checks-slvt-degu_chn meco-checks-slvt-degu_chn meco-pins meco-pins-bad checks-scan meco-checks-scan checks-bad \
+  checks-flat-bad checks-power-bad meco-bench-1v2-fails meco-bench-1v3-fails
 SIGNOFF_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
 
-signoff: handoff meco-handoff meco-synth
+signoff: handoff meco-handoff meco-part-synth meco-synth
 	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@$(MAKE) --no-print-directory $(FLAT_LIBRARIES) $(CHECKS_DIR)/gate_hold.vpi meco-check-tools
 	@$(MAKE) -k -j$(SIGNOFF_JOBS) --no-print-directory $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
@@ -193,7 +195,8 @@ signoff: handoff meco-handoff meco-synth
 	done; \
 	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, $$failed failed"; [ $$failed -eq 0 ]
 
-signoff-step-signoff-degu_chn signoff-step-signoff-degu_chn_meco: signoff-step-signoff-chn_part
+signoff-step-signoff-degu_chn: signoff-step-signoff-chn_part
+signoff-step-signoff-degu_chn_meco: signoff-step-signoff-chn_part_meco
 
 signoff-step-%:
 	@start=$$(date +%s); \
@@ -203,7 +206,7 @@ signoff-step-%:
 	  echo "signoff step $*: $$(cat $(SIGNOFF_STEP_DIR)/$*.verdict) after $$(( $$(date +%s) - start )) s"
 
 # The release bars on each configuration, side by side, after make signoff
-RELEASE_CONFIGS = chn_part degu_chn degu_chn_meco
+RELEASE_CONFIGS = chn_part degu_chn chn_part_meco degu_chn_meco
 .PHONY: signoff-release $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 signoff-release: $(addprefix signoff-release-,$(RELEASE_CONFIGS))
 

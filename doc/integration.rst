@@ -122,6 +122,36 @@ patterns.
    * - base layers, V0, V5 to V9, M6 to M9
      - none
 
+Release 1.4
+-----------
+
+Release 1.4 changes the partition of release 1.2 in metal alone, so that a lane that is late
+records its marker when it reaches the buffer head (Setting ALIGN_RELEASE below). After an attempt
+that ends with ``ALIGN_LATE`` set, the late lane's ``ALIGN_ARRIVALn`` reads bit 31 set and the
+count at which its marker reached the head, which lies above R. In releases 1.0 to 1.3 that
+register keeps bit 31 at 0 and the count of an earlier attempt, so those releases give no
+reading of a late lane. The top is release 1.3's, with the changed partition in its four places.
+``make`` writes the changed partition's views into build/handoff/chn_part_meco/ and the top's into
+build/handoff/degu_chn_meco/, with the file names of the table above. The chip takes the top's in
+place of release 1.3's. The pins, outlines and base layers of both levels are those of release
+1.2.
+
+The change moves one input of the read side's arrival gate (``_45509_``) from the output of
+``release_seen`` to that of ``aligned``, and reroutes the two nets. It uses no spare cell, so the
+465 spares of each partition copy stay as placed, tied and open. The scan chains and their flops
+are those of release 1.2.
+
+.. list-table:: Masks of release 1.4, in the partition
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layers
+     - change
+   * - M1, V1, M2, V2, M3, V3, M4
+     - new wires of the two changed nets
+   * - base layers, V0, V5, M6
+     - none
+
 Placing the block
 -----------------
 

@@ -273,12 +273,13 @@ stops popping and reports ``lane_fault`` until the next realign. It also reports
 while its own reset is asserted. The head entry is read only while 1 <= ``fill`` <= 7, the range
 in which it holds a complete word that the write side will not touch.
 
-While waiting, the first time the head entry is visible and tagged the read side records the
-current value of its count copy in ``arrival`` and sets ``arrival_valid``. The release compare
+Until it is aligned, the first time the head entry is visible and tagged the read side records
+the current value of its count copy in ``arrival`` and sets ``arrival_valid``. The release compare
 happens in the cycle where the partition's registered copies satisfy ``align_count`` =
 ``align_release``, once per realign. It sets ``release_seen``. If the marker entry is at the head
 and no lane error has happened, the read side discards the marker (read pointer + 1), sets
-``aligned`` and starts popping. Otherwise ``aligned`` stays 0 and the partition is late.
+``aligned`` and starts popping. Otherwise ``aligned`` stays 0 and the partition is late. A late
+partition still records its marker when it reaches the head, after the release compare.
 
 The first data pop comes exactly ``FIRST_POP`` = 6 core cycles after the release compare, and
 then one pop follows every 4 core cycles. Each pop gives two samples, s0 in the first sample slot

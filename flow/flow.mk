@@ -155,17 +155,18 @@ build/$(1)/final.odb: build/$(1)/final.sum
 build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/final.odb
 endef
 
-# $(call flow_abstract,LEVEL,DATABASE,SPEF): one timing view per corner, each in a session of
-# its own, and the abstract LEF, from the libraries that build/LEVEL/abstract.sum.vars lists
+# $(call flow_abstract,LEVEL,DATABASE,SPEF[,DIR,LABEL,THREADS]): one timing view per corner, each in
+# a session of its own, and the abstract LEF, from the libraries that DIR/abstract.sum.vars lists.
+# DIR is build/LEVEL unless given.
 define flow_abstract
-	@mkdir -p build/$(1)/abstract
-	$(call flow_timed,$(1) abstract,\
+	@mkdir -p $(or $(4),build/$(1))/abstract
+	$(call flow_timed,$(or $(5),$(1)) abstract,\
 	  for corner in slow fast typical; do \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(2) ABSTRACT_SPEF=$(3) ABSTRACT_DIR=build/$(1)/abstract \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(2) ABSTRACT_SPEF=$(3) ABSTRACT_DIR=$(or $(4),build/$(1))/abstract \
 	    ABSTRACT_SDC=constraints/$(1)/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    ABSTRACT_LIBS="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" build/$(1)/abstract.sum.vars)" \
-	    openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/abstract.tcl \
-	      >build/$(1)/abstract/$$corner.log 2>&1 || exit 1; \
+	    ABSTRACT_LIBS="$$(sed -n "s/^$$(echo $$corner | tr a-z A-Z)_LIB_FILES: //p" $(or $(4),build/$(1))/abstract.sum.vars)" \
+	    openroad -no_splash -exit -threads $(or $(6),$(FLOW_CORES)) flow/scripts/abstract.tcl \
+	      >$(or $(4),build/$(1))/abstract/$$corner.log 2>&1 || exit 1; \
 	  done)
 endef
 

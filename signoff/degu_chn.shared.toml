@@ -28,12 +28,6 @@ model = ["tb/macros/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-[[macro]]
-name = "chn_part"
-lef = "build/chn_part/abstract/chn_part.lef"
-gds = "build/chn_part/final.gds"
-lib = { slow = "build/chn_part/abstract/chn_part_slow.lib", fast = "build/chn_part/abstract/chn_part_fast.lib", typical = "build/chn_part/abstract/chn_part_typical.lib" }
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

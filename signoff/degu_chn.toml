@@ -8,6 +8,13 @@ synth = "build/degu_chn/synth.v"
 odb = "build/degu_chn/final.odb"
 gds = "build/degu_chn/final.gds"
 
+# the partition of release 1.2
+[[macro]]
+name = "chn_part"
+lef = "build/chn_part/abstract/chn_part.lef"
+gds = "build/chn_part/final.gds"
+lib = { slow = "build/chn_part/abstract/chn_part_slow.lib", fast = "build/chn_part/abstract/chn_part_fast.lib", typical = "build/chn_part/abstract/chn_part_typical.lib" }
+
 # The spare cells (spare_*) need no [[allow]]: with their inputs tied and their outputs open,
 # structure, equiv, crossings and constrained take them as they are (plan, Spare cells).
 

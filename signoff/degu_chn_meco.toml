@@ -1,4 +1,5 @@
-# Top level, release 1.3: the HSTATUS flag in metal alone on release 1.2's routed top
+# Top level, releases 1.3 and 1.4: the HSTATUS flag in metal alone on release 1.2's routed top,
+# with the partition of release 1.4
 include = ["signoff/degu_chn.limits.toml", "signoff/degu_chn.shared.toml"]
 name = "degu_chn-meco"
 design = "designs/degu_chn_meco.json"
@@ -8,6 +9,13 @@ patience = 4
 synth = "build/meco/degu_chn/synth.v"
 odb = "build/meco/degu_chn/final.odb"
 gds = "build/meco/degu_chn/final.gds"
+
+# the partition of release 1.4, changed in metal alone
+[[macro]]
+name = "chn_part"
+lef = "build/meco/chn_part/abstract/chn_part.lef"
+gds = "build/meco/chn_part/final.gds"
+lib = { slow = "build/meco/chn_part/abstract/chn_part_slow.lib", fast = "build/meco/chn_part/abstract/chn_part_fast.lib", typical = "build/meco/chn_part/abstract/chn_part_typical.lib" }
 
 # The change uses spare cells and wires alone, routes its nets on M2 to M5 with every other wire
 # held, and leaves the power grid as it is.
