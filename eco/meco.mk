@@ -218,11 +218,14 @@ meco-pins-bad: $(MECO_HANDOFF)/degu_chn.lef $(HANDOFF)/degu_chn/degu_chn.pins.tx
 meco-pins-bad-compare:
 	$(call meco_pins_compare,degu_chn,$(HANDOFF)/degu_chn/degu_chn.pins.txt,$(MECO_PINS_BAD))
 
-# layout picture of the change: the used clusters' cells and the new nets highlighted
+# layout pictures of the changes: at the top the used clusters' cells and the new nets, in the
+# partition the arrival gate and the two changed nets, around the elastic buffer's read side
 .PHONY: meco-picture
-meco-picture: $(MECO_TOP)/final.odb
-	PICTURE_DB=$< PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_meco_layout.png PICTURE_HIGHLIGHT='spare_0[46]_*' \
-	  PICTURE_NETS='meco_*' $(PICTURE)
+meco-picture: $(MECO_TOP)/final.odb $(MECO_PART)/final.odb
+	PICTURE_DB=$(MECO_TOP)/final.odb PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/degu_chn_meco_layout.png \
+	  PICTURE_HIGHLIGHT='spare_0[46]_*' PICTURE_NETS='meco_*' $(PICTURE)
+	PICTURE_DB=$(MECO_PART)/final.odb PICTURE_RESOLUTION=0.02 PICTURE_OUT=runs/chn_part_meco_layout.png \
+	  PICTURE_AREA='84 30 108 46' PICTURE_HIGHLIGHT='_45509_' PICTURE_NETS='_00262_ net3048' $(PICTURE)
 
 # worst slack of the changed paths and of hclk, release 1.2 and the change side by side
 MECO_PATHS_DIR = $(MECO_BUILD)/paths

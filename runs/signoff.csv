@@ -18,6 +18,25 @@ chn_part,setup_slack_ns,0.033174
 chn_part,synth_cells,32226
 chn_part,timed_endpoints,21328
 chn_part,wire_length_um,149102
+chn_part-meco,bench_align_latency_cycles,751
+chn_part-meco,bench_channel_samples_per_kcycle,2000
+chn_part-meco,bench_deskew_latency_cycles,752
+chn_part-meco,bench_release_to_output_cycles,687
+chn_part-meco,bench_steady_from_ns,11801
+chn_part-meco,bench_steady_to_ns,14760
+chn_part-meco,cell_area_um2,5123.83
+chn_part-meco,core_area_um2,11203.9
+chn_part-meco,die_area_um2,11703.5
+chn_part-meco,excepted_endpoints,738
+chn_part-meco,exceptions,14
+chn_part-meco,hold_slack_ns,0.007471
+chn_part-meco,max_delays_ns,0.8
+chn_part-meco,period_ns,0.88889
+chn_part-meco,power_mw,20.8657
+chn_part-meco,setup_slack_ns,0.033174
+chn_part-meco,synth_cells,31807
+chn_part-meco,timed_endpoints,21328
+chn_part-meco,wire_length_um,149104
 degu_chn,bench_align_latency_cycles,751
 degu_chn,bench_channel_samples_per_kcycle,2000
 degu_chn,bench_deskew_latency_cycles,752

@@ -292,6 +292,33 @@ checks, the lock compared). CI on a clean clone of 0d63207 passed 17 parts in 76
 | Gray spread, SLVT share, utilization | 2.2 ps, 8.0%, 69.1% | same |
 | pins | | equal to 1.2's (`make meco-pins`) |
 
+## Release 1.4
+
+Release 1.4 mends the arrival record of a late lane. The read side of the elastic buffer recorded
+its marker only until its release compare, so a lane whose marker reached the head after the
+compare kept `ALIGN_ARRIVALn` bit 31 at 0 and the count of an earlier attempt, although the
+integration notes (Setting ALIGN_RELEASE) count on that reading. The read side now records until
+it is aligned, and a late lane reads bit 31 set and the count at which its marker reached the head.
+Release 1.2's RTL, bench and flow stay as they are and `make` still builds release 1.2 exactly. The RTL and bench changes are `eco/arrival_record.patch` and
+`eco/arrival_bench.patch`, applied after release 1.3's patches to the copy in build/meco/
+(`designs/chn_part_meco.json`, `designs/degu_chn_meco.json`). The deskew run gains a lane late by
+one count (lane 0, so that the partition's gate-level run sees it) and one late by 68 counts, each
+with `STATUS` and every `ALIGN_ARRIVALn` checked exactly, then an arm that aligns.
+`make meco-bench-1v3-fails` runs the patched bench on release 1.3's RTL, where the deskew run must
+fail through those cases alone.
+
+The layout change is a metal-only stage on release 1.2's final partition, `eco/meco.tcl` with the
+edits of `eco/arrival_edits.tcl`: one input of the arrival gate moves from `release_seen`'s output
+to `aligned`'s, and the two nets are routed again on M1 to M4 with every other wire held. No cell
+is added, moved or resized and no spare is used. Its sign-off configuration is
+`signoff/chn_part_meco.toml` (name `chn_part-meco`), with a `[frozen]` table against release
+1.2's final partition. The changed top of release 1.3 (`degu_chn-meco`) now places this partition
+and reads its views, and `make` writes both levels' views into build/handoff/chn_part_meco/ and
+build/handoff/degu_chn_meco/. Release 1.3's top change runs unchanged as the same stage with
+`eco/hstatus_edits.tcl`.
+
+STATUS_1_4
+
 ## Building and testing
 
 The project needs the tools of its machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
