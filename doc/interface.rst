@@ -621,7 +621,9 @@ at 1023 before a strobe. A change is used at the next release compare.
 
 ``ALIGN_ARRIVALn`` bits 9:0 hold partition n's ``arrival`` and bit 31 its ``arrival_valid``. An arm
 clears bit 31. A marker recorded before the strobe reads the count at that time, which is 1023
-unless a strobe came within the last 1023 cycles. Bits 9:0 are not specified while bit 31 is 0.
+unless a strobe came within the last 1023 cycles. A late partition records its marker when it
+reaches the head after the release compare, so its reading lies above ``ALIGN_RELEASE`` (release
+1.4 on; releases 1.0 to 1.3 record no late marker). Bits 9:0 are not specified while bit 31 is 0.
 
 ``CAP_CFG`` holds ``CAP0_PART`` (bits 1:0, the partition that buffer 0 records), ``CAP0_AUTO``
 (bit 4), ``CAP1_MODE`` (bit 8, 1 = one channel), ``CAP1_AUTO`` (bit 12) and ``CAP1_CHANNEL``

@@ -357,3 +357,13 @@ constraints (5% derates, 3% setup uncertainty), before the clock tree unless the
      - sign-off drc passed
      - databases and netlists byte-equal to r32's
      - r34_release_1_3.rst
+   * - r35
+     - chn_part-meco, all four
+     - 1.4 candidate: the late lane's arrival record, one gate input moved in release 1.2's partition; ``make signoff`` 29 steps, 0 failed, SIGNOFF PASS chn_part 29, chn_part-meco 30, degu_chn 30, degu_chn-meco 31
+     - +33.2 partition, +59.9 top (sign-off, SS)
+     - 0
+     - +7.5 partition, +7.9 top sign-off, +5.6 flat
+     - 0
+     - 0 router violations, 0 checker markers, sign-off drc passed
+     - 5,123.83 um2, 0 cells added, 2 nets rerouted
+     - r35_release_1_4_candidate.rst

@@ -24,8 +24,14 @@ release 1.2's top that adds `HSTATUS.CORE_RESET_SEEN`, a sticky record of a core
 HOME and the specification's lock compared, rebuilt release 1.2 and the change byte-equal to the
 candidate of r32 and ended `signoff: 25 steps, 0 failed`, with SIGNOFF PASS on chn_part (29),
 degu_chn (30) and degu_chn-meco (31) and every own check passed; `make -j3 signoff-release` on
-the same clone then passed all three designs (r34). The two faults that the first clean run found
-(r33) are fixed in 5bb15ce and 5f40bc4.
+the same clone then passed all three designs (r34).
+
+Release 1.4, a metal-only change of release 1.2's partition so that a late lane records its
+marker (Release 1.4 below), is signed off as a candidate and not yet released
+([runs/r35_release_1_4_candidate.rst](runs/r35_release_1_4_candidate.rst)). `make signoff` on the
+candidate build, which was built from an empty build folder, ended `signoff: 29 steps, 0 failed`
+with SIGNOFF PASS on chn_part (29), chn_part-meco (30), degu_chn (30) and degu_chn-meco (31). The
+clean release run from a clean clone has not been made for it.
 
 Release 1.2 is signed off and released ([runs/r31_release_1_2.rst](runs/r31_release_1_2.rst)):
 both levels laid out again from release 1.1's RTL with far fewer hold cells and with spare cells.
@@ -48,6 +54,8 @@ Open weaknesses:
 - The clock checks' rule that counts a spare flop once its clock leaves the tie net has kept
   cases on small netlists only (`checks-clock-spares`, `checks-clock-spares-bad`); on the routed
   tops it was tried in one-off cases (r32).
+- The late lane cases of release 1.4 predict their readings from a reference alignment at the
+  same timing, not from an independent model, and hold the in-time lanes only to 0 <= R - A <= 22.
 - The floorplan check still fails any spare input off its tie, which is right for the placed
   databases it reads, but it cannot be pointed at a database after a metal-only change.
 
@@ -254,9 +262,10 @@ in which `CORE_RESET` reads 1, and cleared by a word write with bit 1 at 1 (inte
 map). A word write to `HSTATUS` now ends with a zero-wait OKAY. Release 1.2's RTL, bench and flow
 stay as they are and `make` still builds release 1.2 exactly. The RTL and bench changes are
 `eco/hstatus_flag.patch` and `eco/hstatus_bench.patch`, which make applies to a copy in
-build/meco/ (`designs/degu_chn_meco.json`). The layout change is `eco/meco.tcl`, a stage of its
-own on release 1.2's final top: it rewires 16 spare cells of clusters 06 and 04 and routes only
-the 29 changed nets, on M2 to M5 with every other wire held. No cell is added, moved or resized,
+build/meco/ (`designs/degu_chn_meco.json`). The layout change is `eco/meco.tcl` with the edits
+of `eco/hstatus_edits.tcl`, a stage of its own on release 1.2's final top: it rewires 16 spare
+cells of clusters 06 and 04 and routes only the 29 changed nets, on M2 to M5 with every other
+wire held. No cell is added, moved or resized,
 and the base layers, V0, V5 to V9 and M6 to M9 are unchanged. Its sign-off configuration is
 `signoff/degu_chn_meco.toml` (name `degu_chn-meco`), with a `[frozen]` table against release
 1.2's final database. `make` writes its views into build/handoff/degu_chn_meco/.
@@ -317,7 +326,29 @@ and reads its views, and `make` writes both levels' views into build/handoff/chn
 build/handoff/degu_chn_meco/. Release 1.3's top change runs unchanged as the same stage with
 `eco/hstatus_edits.tcl`.
 
-STATUS_1_4
+![chn_part with release 1.4's change (r35), 24 x 16 um around the elastic buffer's read side: the arrival gate and its two changed nets highlighted, with signal nets hidden](runs/chn_part_meco_layout.png)
+
+Status: signed off as a candidate (r35), not released. `signoff run signoff/chn_part_meco.toml
+--record` ended `SIGNOFF PASS chn_part-meco: 29 passed` and wrote its rows to runs/signoff.csv.
+`make signoff FLOW_CORES=8` on the candidate build ran 29 steps, 0 failed: SIGNOFF PASS chn_part
+29, chn_part-meco 30, degu_chn 30 and degu_chn-meco 31 (its `levels` check on the changed
+partition's run and its `record` check on release 1.3's rows), with every own check of release
+1.2 and of the changed levels passed and their bad inputs failing as they must. The clean release
+run (one `make signoff` from a clean clone with an empty build/ and HOME) has not been made.
+signoff/pending holds no row.
+
+| target | 1.2 / 1.3 (r31, r34) | 1.4 (candidate r35) |
+|---|---|---|
+| partition setup / hold (sign-off) | +33.2 / +7.5 ps | +33.2 / +7.5 ps (goals +30 / +5) |
+| partition power, cell area (sign-off) | 20.87 mW, 5,123.83 um^2 | 20.87 mW, 5,123.83 um^2 (goals 20.87 mW, 5,123.84) |
+| partition cells added, nets rerouted | | 0, 2 (goals 0, 20) |
+| top setup / hold, power, cell area (sign-off) | +59.9 / +7.9 ps, 90.72 mW, 1,157.61 um^2 | same |
+| flat timing, worst hold at FF | +5.6 ps | +5.6 ps (target +5) |
+| core skew across all sinks, hclk insertion and skew at SS | 63.3 ps, 166.1 ps, 11.6 ps | same |
+| scan shift | 4 chains, 5,100 flops; 19 chains, 22,034 flops | same |
+| idle power, Gray spread | 8.04%, 7.5 / 2.2 ps | same |
+| SLVT share, utilization | 11.9%, 57.1%; 8.0%, 69.1% | same |
+| pins of both levels | | equal to 1.2's (`make meco-pins`) |
 
 ## Building and testing
 
@@ -351,7 +382,7 @@ because a part it needs has failed, fails CI, and the last line counts the parts
 | flow-check, flow-cases | the floorplan, scan and constraint check of the placed partition, and its eleven bad inputs | flow-place |
 | checks-placed | SLVT share and utilization, scan shift, and their bad inputs | flow-place |
 | proofs | the equivalence proofs of the mutants that no port shows, and their bad inputs | |
-| meco-bench | release 1.3's patched bench: on release 1.2's RTL its ahb run must fail through the flag's cases alone (`make meco-bench-1v2-fails`), then `signoff run signoff/degu_chn_meco.toml --only bench` on the patched RTL | |
+| meco-bench | the patched bench of releases 1.3 and 1.4: on release 1.2's RTL its ahb run must fail through the flag's cases alone (`make meco-bench-1v2-fails`), on release 1.3's RTL its deskew run through the late lane's cases alone (`make meco-bench-1v3-fails`), then `signoff run signoff/degu_chn_meco.toml --only bench` on the patched RTL | |
 
 The lock check has nothing to compare in a plain checkout, and a run of it alone judges nothing
 and fails, so it runs with design. The floorplan check needs detail placement because it judges
@@ -378,10 +409,10 @@ Other targets:
 | `make handoff-clocks` | the clock tree report of each routed level at SS and FF, build/handoff/LEVEL/LEVEL.clocks.txt |
 | `make handoff-constraints` | each sign-off mode's constraints and each corner's port budgets of the routed levels |
 | `make handoff-pins` | the placed pin coordinates of each routed level, build/handoff/LEVEL/LEVEL.pins.txt |
-| `make signoff` | the hand-off of both levels and of release 1.3's changed top, then `signoff run` on `chn_part`, `degu_chn` and `degu_chn-meco`, then every check of the project's own on the routed levels and on the changed top; the last line counts the steps that failed |
-| `make signoff-release` | `signoff run --release` on all three designs, after `make signoff` |
-| `make meco-layout`, `meco-handoff` | release 1.3's change on release 1.2's final top, and its views in build/handoff/degu_chn_meco/ |
-| `make meco-sim`, `meco-checks-CHECK`, `meco-pins`, `meco-paths` | the patched bench on the patched RTL, an own check on the changed top, its pins against release 1.2's, and the changed paths' slack beside release 1.2's |
+| `make signoff` | the hand-off of both levels and of both changed levels, then `signoff run` on `chn_part`, `chn_part-meco`, `degu_chn` and `degu_chn-meco`, then every check of the project's own on the routed levels and on the changed levels; the last line counts the steps that failed |
+| `make signoff-release` | `signoff run --release` on all four designs, after `make signoff` |
+| `make meco-part-layout`, `meco-layout`, `meco-handoff` | release 1.4's change on release 1.2's final partition, release 1.3's on release 1.2's final top (which places the changed partition), and their views in build/handoff/chn_part_meco/ and build/handoff/degu_chn_meco/ |
+| `make meco-sim`, `meco-checks-CHECK`, `meco-pins`, `meco-paths`, `meco-picture` | the patched bench on the patched RTL, an own check on the changed levels, their pins against release 1.2's, the top change's paths beside release 1.2's, and the pictures of both changes |
 | `make checks`, `make checks-bad` | the project's own checks, and their runs on bad inputs |
 | `make proofs`, `make proofs-bad` | sby proofs that three surviving mutants change no output of their partition, and the same harnesses on visible mutants |
 
@@ -399,8 +430,9 @@ The project's own checks, each seen to fail on its bad input:
 | idle standard-cell power ratio | `checks-power` | the datapath root gate held open, tests/cases/checks_power_gate_open.py |
 | hand-off clock report (fails when it cannot be written) | `handoff-clocks` | lane_clk stopped, tests/cases/handoff_clock_stopped.tcl; `make handoff-clocks-bad` fails |
 | mutants that no port shows | `proofs` | a visible mutant for each harness, from tests/formal/mutants.py |
-| pins of the changed top equal to release 1.2's | `meco-pins` | the changed top's pin table with one pin moved by 1 nm; `make meco-pins-bad` fails (a step of `make signoff`) |
-| release 1.3's bench fails on release 1.2's RTL through the flag's cases alone | `meco-bench-1v2-fails` | the bench without its patch, and the flag's lines without their prefix (seen to fail in r32) |
+| pins of both changed levels equal to release 1.2's | `meco-pins` | the changed top's pin table with one pin moved by 1 nm; `make meco-pins-bad` fails (a step of `make signoff`) |
+| the patched bench fails on release 1.2's RTL through the flag's cases alone | `meco-bench-1v2-fails` | the bench without its patch, and the flag's lines without their prefix (seen to fail in r32) |
+| the patched bench fails on release 1.3's RTL through the late lane's cases alone | `meco-bench-1v3-fails` | the passing deskew log of the mended RTL (seen to fail in r35) |
 
 `build/` holds every generated file. Stages rerun when the content of their inputs changes. The
 top's clock tree needs the partition's views from its routed database (`FLOW_PART_VIEWS = final`,
