@@ -126,6 +126,17 @@ the whole build, from an empty build folder, took chn_part 3,456 s, degu_chn 3,0
 partition's change 1,281 s (ECO 976 s, final 159 s, views 74 s, patched synthesis 72 s) and the
 top's change 576 s.
 
+``make -j4 signoff-release SIGNOFF_THREADS=4`` on the same build (21:23 to 22:08) ended
+``SIGNOFF PASS chn_part: 29 passed``, ``SIGNOFF PASS chn_part-meco: 30 passed``,
+``SIGNOFF PASS degu_chn: 30 passed`` and ``SIGNOFF PASS degu_chn-meco: 31 passed``, each with
+``release: true`` and the lock compared. These are the candidate's release bars, not a release
+run's.
+
+CI on a clean clone of 2762648 with an empty HOME (``.ci/run``, beside the four ``--release``
+runs): ``ci: 17 passed, 0 failed`` in 1,310 s, at a 1-minute load of mean 23.7 and at most 39.
+The meco-bench part, which now also builds release 1.3's RTL for ``meco-bench-1v3-fails``, took
+514 s, and the partition's flow through global placement 978 s.
+
 What failed on the way
 ----------------------
 

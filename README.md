@@ -333,7 +333,9 @@ Status: signed off as a candidate (r35), not released. `signoff run signoff/chn_
 `make signoff FLOW_CORES=8` on the candidate build ran 29 steps, 0 failed: SIGNOFF PASS chn_part
 29, chn_part-meco 30, degu_chn 30 and degu_chn-meco 31 (its `levels` check on the changed
 partition's run and its `record` check on release 1.3's rows), with every own check of release
-1.2 and of the changed levels passed and their bad inputs failing as they must. The clean release
+1.2 and of the changed levels passed and their bad inputs failing as they must. `make -j4
+signoff-release SIGNOFF_THREADS=4` on the same build passed all four designs with the lock
+compared. The clean release
 run (one `make signoff` from a clean clone with an empty build/ and HOME) has not been made.
 signoff/pending holds no row.
 
@@ -393,7 +395,9 @@ From a clean clone of commit af80e03 with an empty build folder, `.ci/run` took 
 (910 s) on this 15-core machine, while other flows held its 1-minute load at 17 to 31 (mean 22.6).
 The previous CI, one step after another, took 25.6 minutes from a clean clone of f061718 at a
 mean load of 2.6. From a clean clone of db6fc7d, with the proofs part added, `.ci/run` passed in
-17.1 minutes (1,026 s) beside the release build's sign-off runs. The partition's flow sets the time, since the floorplan check and its bad
+17.1 minutes (1,026 s) beside the release build's sign-off runs. From a clean clone of 2762648,
+with release 1.4's check in meco-bench, it passed in 21.8 minutes (1,310 s) beside four release
+runs of sign-off, at a mean 1-minute load of 23.7 (r35). The partition's flow sets the time, since the floorplan check and its bad
 inputs wait for its detail placement. Each part's time is in
 [runs/r20_ci_parallel.rst](runs/r20_ci_parallel.rst).
 
