@@ -324,7 +324,8 @@ is added, moved or resized and no spare is used. Its sign-off configuration is
 1.2's final partition. The changed top of release 1.3 (`degu_chn-meco`) now places this partition
 and reads its views, and `make` writes both levels' views into build/handoff/chn_part_meco/ and
 build/handoff/degu_chn_meco/. Release 1.3's top change runs unchanged as the same stage with
-`eco/hstatus_edits.tcl`.
+`eco/hstatus_edits.tcl`. Release 1.3 as released, with release 1.2's partition under it, is built
+by commit 8266077.
 
 ![chn_part with release 1.4's change (r35), 24 x 16 um around the elastic buffer's read side: the arrival gate and its two changed nets highlighted, with signal nets hidden](runs/chn_part_meco_layout.png)
 
